@@ -22,7 +22,7 @@ foreach corner $::env(CORNERS) {
         set pin [get_pins $name/clk]
         set arrival [::branch_arrival $pin $corner]
         set latency [::branch_partition_latency $::env(PARTITION_[string toupper $corner]_LIB) \
-                         [get_property $pin slew_max_rise]]
+                         [::branch_slew $pin $corner]]
         set side [expr {$row == $north_row ? "north" : "south"}]
         puts $stream [format "%s,tap_%s,%s,%.4f" $corner $side $name $arrival]
         puts $stream [format "%s,partition_latency,%s,%.4f" $corner $name $latency]

@@ -36,6 +36,16 @@ proc ::branch_arrival {pin corner} {
     expr {($early + $late) / 2.0}
 }
 
+# Greatest rising slew at a pin at one corner. A pin's slew properties take the worst over every corner of the
+# session, so that with the slow and the fast corner loaded the fast corner would read the slow corner's slew.
+proc ::branch_slew {pin corner} {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 5 $pin]
+    if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> least greatest]} {
+        error "arrivals: no rising slew at [get_full_name $pin] at the $corner corner"
+    }
+    return $greatest
+}
+
 # Whether a cell of the clock network passes the clock on: buffers, inverters and delay cells
 proc ::branch_is_repeater {inst} {
     regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName]

@@ -247,7 +247,7 @@ proc ::branch_row_targets {pins corners} {
     foreach corner $corners {
         set total 0.0
         foreach pin $pins {
-            set slew [get_property $pin slew_max_rise]
+            set slew [::branch_slew $pin $corner]
             set latency [::branch_partition_latency $::env(PARTITION_[string toupper $corner]_LIB) $slew]
             set total [expr {$total + [::branch_arrival $pin $corner] + $latency}]
         }
