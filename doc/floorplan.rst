@@ -219,9 +219,10 @@ make the taps earlier and raise the lags. On the routes the stages are chosen
 again in rounds, each timed on an extraction that equals sign-off's (the same
 extractor, cut resistance and capacitance spread by corner), until the lags lie
 in the window. The same stage then reads the port budgets again against the
-clock as routed and repairs slew, load and hold in every mode. The band lags
-0.254 ns slow and 0.116 ns fast, the strip 0.264 ns and 0.113 ns (run record
-r20).
+clock as routed and repairs slew, load and hold in every mode. The
+partitions' own tree delay comes from their timing view of each corner, looked
+up at that corner's slew at the clock pin. The band lags 0.250 ns slow and
+0.105 ns fast, the strip 0.283 ns and 0.117 ns (run record r21).
 
 Inside the partition the tree starts at the north clock pin, balanced with no
 skew on purpose. Each SRAM's clock pin hangs off the tree net that leads the

@@ -45,3 +45,6 @@ r20-x12,uncommitted,msf_top,sign-off slack and electrical (repairs on the extrac
 r20-x13,uncommitted,msf_top,sign-off slack and electrical (small margins; no padding),0.776,,-0.014,,,,
 r20-x14,d58a90b,msf_top,sign-off slack and electrical (port budgets read again),0.776,,0.009,,,,
 r20-ci,9291561,both levels,CI on a clean checkout (pass; 23 min 13 s),,,,,0,,
+r21-x15,ebf0b50,msf_top,sign-off slack and electrical (tree delay at each corner's slew),0.784,,0.012,,,,
+r21-ci,ebf0b50,both levels,CI on a clean checkout (pass; 24 min 27 s),,,,,0,,
+r21,ebf0b50,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 1 h 39 min),0.784,,0.012,,0,,
