@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 20.0                 # 50 MHz scan on the same pin
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: a rectangle 1.3 times as tall as wide at 62% utilization, 1,079.04 x 1,402.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 1513300

@@ -56,3 +56,9 @@ min = 99.5
 [[goal]]
 figure = "bench_first_word_latency_max"
 max = 36
+
+# Outline at RTL freeze: two partition columns and rows with 40 um channels, the top band and the south strip,
+# 2,258.88 x 3,636.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 8214200
