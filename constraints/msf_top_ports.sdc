@@ -1,8 +1,13 @@
 # Akaroa-MSF top port budgets, sourced by constraints/msf_top.sdc
 
-# Port budgets against the mean clock arrival at the registers
+# Port budgets against the mean clock arrival at the top's own registers. Flat timing, where the partitions'
+# registers would move the mean, finds that register itself and names it in port_reference.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference]} {
+    set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # Ingress links, north edge
 set ingress [get_ports {in_data[*] in_valid[*] in_soc[*]}]
@@ -30,3 +35,9 @@ set_input_delay {*}$outside -max 4.0 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Reset, in the test modes; functional mode bounds it in its own file
+if {[info exists reset_budget] && $reset_budget} {
+    set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+}

@@ -5,8 +5,7 @@ set clock_period 20.0
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/msf_top.sdc
+# Time the reset from the pin, as a port budget
+set reset_budget 1
 
-# Reset from the pin
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+source constraints/msf_top.sdc

@@ -4,6 +4,7 @@
 # FLAT_GROUP (each level's final netlist and parasitics folder), FLAT_REPORT (summary file)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
+set ports_sdc [expr {[info exists ::env(FLAT_PORTS_SDC)] ? $::env(FLAT_PORTS_SDC) : "constraints/msf_top_ports.sdc"}]
 set insertion_limit 5.1
 set skew_limit 0.8
 puts "flat timing: $mode mode at the $corner corner"
@@ -49,7 +50,57 @@ set ::clock_tree_built 1
 read_sdc constraints/msf_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Setup and hold over every path, as the constraints give them
+# Port budgets from the top's reference, as the top's own sign-off counts them: the register nearest the mean
+# clock arrival at the top's own rising-edge registers, midway between early and late, at this corner. The SDC
+# alone would take the mean over the partitions' registers too, which arrive later, so the ports are timed again
+# from that register.
+proc in_partition {name} {
+    foreach partition $::partitions {
+        if {[string first "$partition/" $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    set name [get_full_name $cell]
+    if {[in_partition $name] || ![string match sg13g2_* [get_property $cell ref_name]]} {
+        continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+        continue
+    }
+    lappend arrivals [list [get_full_name $pin] [expr {($late + $early) / 2.0}]]
+}
+if {![llength $arrivals]} {
+    puts "flat timing: FAIL no clocked register of the top found"
+    exit 1
+}
+set total 0.0
+foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+}
+set top_mean [expr {$total / [llength $arrivals]}]
+set nearest ""
+set nearest_time inf
+foreach entry [lsort -index 0 $arrivals] {
+    lassign $entry pin time
+    if {abs($time - $top_mean) < abs($nearest_time - $top_mean)} {
+        set nearest $pin
+        set nearest_time $time
+    }
+}
+set flat_mean [mean_clock_arrival clk]
+set ::port_reference $nearest
+source $ports_sdc
+puts [format "flat timing: port reference %s, %.3f ns, mean of %d top registers %.3f ns (flat mean %.3f ns)" \
+          $nearest $nearest_time [llength $arrivals] $top_mean $flat_mean]
+
+# Setup and hold over every path, ports included
 proc figure {command pattern} {
     with_output_to_variable text $command
     if {![regexp $pattern $text -> value]} {
@@ -65,27 +116,35 @@ set hold_tns [figure {report_tns -min -digits 4} {tns min (\S+)}]
 puts [format "flat timing: all paths, setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
           $setup_wns $setup_tns $hold_wns $hold_tns]
 
-# Register to register, within and across the levels. Port paths are judged by each level's sign-off, whose budgets
-# count from the mean clock arrival at that level's own registers; here the mean takes in both levels' registers,
-# so the port paths are reported above but not judged.
-proc internal_slack {side} {
-    with_output_to_variable text [list report_checks -path_delay $side -from [all_registers] -to [all_registers] \
-                                      -format slack_only -digits 4]
+# Worst slack of a class of paths, inf where it has none
+proc class_slack {side args} {
+    with_output_to_variable text [list report_checks -path_delay $side {*}$args -format slack_only -digits 4]
     set worst inf
     foreach {line slack} [regexp -all -inline -line {^\S.*?\s+(-?[0-9]+\.[0-9]+)\s*$} $text] {
         set worst [expr {min($worst, $slack)}]
     }
     return $worst
 }
-set internal_setup [internal_slack max]
-set internal_hold [internal_slack min]
+set internal_setup [class_slack max -from [all_registers] -to [all_registers]]
+set internal_hold [class_slack min -from [all_registers] -to [all_registers]]
+set input_setup [class_slack max -from [all_inputs -no_clocks]]
+set input_hold [class_slack min -from [all_inputs -no_clocks]]
+set output_setup [class_slack max -to [all_outputs]]
+set output_hold [class_slack min -to [all_outputs]]
 puts [format "flat timing: register to register, setup WNS %.3f ns, hold WNS %.3f ns" $internal_setup $internal_hold]
-report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 3
-report_checks -path_delay min -from [all_registers] -to [all_registers] -group_path_count 10 -endpoint_path_count 1 \
-    -format end -digits 3
-report_checks -path_delay max -from [all_registers] -to [all_registers] -format full_clock_expanded -digits 3
-report_checks -path_delay min -from [all_registers] -to [all_registers] -format full_clock_expanded -digits 3
+puts [format "flat timing: from inputs, setup WNS %.3f ns, hold WNS %.3f ns" $input_setup $input_hold]
+puts [format "flat timing: to outputs, setup WNS %.3f ns, hold WNS %.3f ns" $output_setup $output_hold]
+
+# Worst paths of each class
+foreach side {max min} {
+    report_checks -path_delay $side -from [all_registers] -to [all_registers] -group_path_count 10 \
+        -endpoint_path_count 1 -format end -digits 3
+    report_checks -path_delay $side -from [all_inputs -no_clocks] -group_path_count 10 -endpoint_path_count 1 \
+        -format end -digits 3
+    report_checks -path_delay $side -to [all_outputs] -group_path_count 10 -endpoint_path_count 1 -format end \
+        -digits 3
+    report_checks -path_delay $side -format full_clock_expanded -digits 3
+}
 
 # Insertion delay over every flop and latch of both levels, from the late arrival of the rising edge, and skew
 # between them, from the arrival midway between early and late, as the port budgets count it. SRAM clock pins are
@@ -118,11 +177,11 @@ puts [format "flat timing: skew %.3f ns, from %.3f ns at %s to %.3f ns at %s" $s
 
 # Summary line for the make target, and the verdict
 set misses {}
-if {$internal_setup < 0} {
-    lappend misses "register to register setup WNS [format %.3f $internal_setup] ns"
+if {$setup_wns < 0} {
+    lappend misses "setup WNS [format %.3f $setup_wns] ns"
 }
-if {$internal_hold < 0} {
-    lappend misses "register to register hold WNS [format %.3f $internal_hold] ns"
+if {$hold_wns < 0} {
+    lappend misses "hold WNS [format %.3f $hold_wns] ns"
 }
 if {$latest > $insertion_limit} {
     lappend misses "insertion delay [format %.3f $latest] ns over $insertion_limit"
@@ -131,8 +190,10 @@ if {$skew > $skew_limit} {
     lappend misses "skew [format %.3f $skew] ns over $skew_limit"
 }
 set stream [open $::env(FLAT_REPORT) a]
-puts $stream [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%d,%s" $mode $corner $internal_setup $internal_hold \
-                  $setup_wns $setup_tns $hold_wns $hold_tns $latest $skew $count [expr {[llength $misses] ? "FAIL" : "PASS"}]]
+puts $stream [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%d,%s" $mode $corner \
+                  $internal_setup $internal_hold $input_setup $input_hold $output_setup $output_hold \
+                  $setup_wns $setup_tns $hold_wns $hold_tns $nearest_time $latest $skew $count \
+                  [expr {[llength $misses] ? "FAIL" : "PASS"}]]
 close $stream
 if {[llength $misses]} {
     puts "flat timing: FAIL $mode $corner: [join $misses {, }]"

@@ -25,7 +25,7 @@ TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/floorplan.tcl flow/msf_top/p
 TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch_delay.tcl flow/msf_top/post_cts.tcl flow/msf_top/branches.tcl scripts/tap_report.tcl \
 	flow/corner_rc.tcl
 
-.PHONY: top-place top-cts top-grt top-route top-final ci-top early-top tap-report tap-report-fails flat-timing \
+.PHONY: top-place top-cts top-grt top-route top-final ci-top early-top tap-report tap-report-fails flat-timing flat-timing-fails \
 	hold-area-top current-top
 
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -98,7 +98,7 @@ FLAT_REPORT = $(TOP_REPORTS)/flat_timing.csv
 
 flat-timing:
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
-	echo "mode,corner,reg_setup_wns_ns,reg_hold_wns_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,insertion_ns,skew_ns,registers,verdict" \
+	echo "mode,corner,reg_setup_wns_ns,reg_hold_wns_ns,input_setup_wns_ns,input_hold_wns_ns,output_setup_wns_ns,output_hold_wns_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,reference_ns,insertion_ns,skew_ns,registers,verdict" \
 		>$(FLAT_REPORT)
 	status=0; \
 	for corner in slow fast; do \
@@ -111,6 +111,21 @@ flat-timing:
 		done; \
 	done; \
 	cat $(FLAT_REPORT); exit $$status
+
+# The flat run must fail on the ingress setup budget raised from 3.6 to 7.9 ns in a copy of the port budgets
+FLAT_TIGHT = $(BUILD)/flat_tight
+
+flat-timing-fails:
+	mkdir -p $(FLAT_TIGHT)
+	sed 's/-max 3.6 $$ingress/-max 7.9 $$ingress/' constraints/msf_top_ports.sdc >$(FLAT_TIGHT)/msf_top_ports.sdc
+	grep -q -- '-max 7.9 $$ingress' $(FLAT_TIGHT)/msf_top_ports.sdc
+	echo "mode,corner,flat timing of the tightened budgets" >$(FLAT_TIGHT)/flat_timing.csv
+	FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP=$(FLAT_TOP) FLAT_GROUP=$(FLAT_GROUP) \
+		FLAT_PORTS_SDC=$(FLAT_TIGHT)/msf_top_ports.sdc FLAT_REPORT=$(FLAT_TIGHT)/flat_timing.csv \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+		$(PLACE_AND_ROUTE) -exit -threads $(NUM_CORES) scripts/flat_timing.tcl >$(FLAT_TIGHT)/flat_timing.log 2>&1; \
+		status=$$?; grep "^flat timing" $(FLAT_TIGHT)/flat_timing.log; \
+		test $$status -eq 1 && grep -q "^flat timing: FAIL func slow: setup WNS -" $(FLAT_TIGHT)/flat_timing.log
 
 # Hold-buffer area of the routed top by path class, against the 2% limit
 hold-area-top: $(TOP_RESULTS)/6_final.gds
