@@ -13,7 +13,8 @@ include tools/tools.mk
 .PHONY: flow synth-group synth-top place-group place-top groute-group route-group gds-group eco-group abstract-group \
 	floorplan-study \
 	check-floorplan-fails timing-group timing-top clock-group hold-area-group current-group checks-group \
-	check-clock-fails check-hold-area-fails check-current-fails ci-group early-group
+	check-clock-fails check-hold-area-fails check-current-fails ci-group early-group leads-group check-leads-fails \
+	floorplan-group-routed check-utilization-fails
 
 flow: place-group place-top
 
@@ -85,6 +86,18 @@ check-floorplan-fails:
 	! python3 scripts/check_floorplan.py --level msf_group --def $(BUILD)/moved_pin.def \
 		--config flow/msf_group/config.mk
 
+# The partition's utilization after routing, in the window of the placed one
+floorplan-group-routed:
+	python3 scripts/check_floorplan.py --level msf_group --def $(GROUP_FINAL)/6_final.def --config flow/msf_group/config.mk
+
+# The floorplan check must fail on a placed partition whose rows are 9% wider, which leaves it 57% full
+check-utilization-fails:
+	python3 tests/cases/sparse_partition.py $(call results,$(GROUP),msf_group)/3_place.odb.def 1.09 $(BUILD)/sparse.def
+	python3 scripts/check_floorplan.py --level msf_group --def $(BUILD)/sparse.def --config flow/msf_group/config.mk \
+		>$(BUILD)/sparse.txt; \
+		status=$$?; grep utilization $(BUILD)/sparse.txt; \
+		test $$status -eq 1 && grep -q "^FAIL  partition utilization" $(BUILD)/sparse.txt
+
 # Partition checks beside sign-off, on the final layout: insertion delay and
 # skew at both corners, hold-buffer area by path class, and current density
 # against the technology LEF from sign-off's per-segment currents
@@ -106,7 +119,24 @@ current-group:
 	python3 scripts/current_density.py --lef $(TECH_LEF) --def $(GROUP_FINAL)/6_final.def \
 		$(addprefix --macro-lef ,$(GROUP_MACRO_LEFS)) $(GROUP_SIGNOFF)/ir/*.current.csv
 
-checks-group: clock-group hold-area-group current-group
+# SRAM clock leads with one corner a session and both in one, on the routed
+# partition and on the tree stage's database, which must read alike
+LEADS = $(BUILD)/sram_leads
+GROUP_TREE = $(call results,$(GROUP),msf_group)/4_cts.odb
+
+leads-group:
+	mkdir -p $(LEADS)
+	for corner in slow fast both; do \
+		CORNER=$$corner DB=$(GROUP_FINAL)/6_final.odb SPEF=$(GROUP_FINAL)/6_final.spef \
+			SDC=constraints/msf_group_func.sdc CSV=$(LEADS)/final_$$corner.csv \
+			$(call run_script,scripts/sram_leads.tcl) >$(LEADS)/final_$$corner.log || exit 1; \
+		CORNER=$$corner DB=$(GROUP_TREE) SDC=constraints/msf_group_func.sdc CSV=$(LEADS)/tree_$$corner.csv \
+			$(call run_script,scripts/sram_leads.tcl) >$(LEADS)/tree_$$corner.log || exit 1; \
+	done
+	python3 scripts/compare_leads.py $(foreach corner,slow fast both,$(LEADS)/final_$(corner).csv)
+	python3 scripts/compare_leads.py $(foreach corner,slow fast both,$(LEADS)/tree_$(corner).csv)
+
+checks-group: floorplan-group-routed clock-group hold-area-group current-group leads-group
 
 # Each check must fail on a bad input made here, and for the reason it was made:
 # a clock net thirty times slower, hold buffers that take a fifth of the cell
@@ -117,6 +147,14 @@ check-clock-fails:
 		$(call run_script,scripts/clock_tree.tcl) >$(BUILD)/slow_clock.txt; \
 		status=$$?; grep "clock tree:" $(BUILD)/slow_clock.txt; \
 		test $$status -ne 0 && grep -q "FAIL, skew over" $(BUILD)/slow_clock.txt
+
+# The lead comparison must fail on a two-corner lead moved by 5 ps
+check-leads-fails: leads-group
+	python3 tests/cases/shifted_lead.py $(LEADS)/final_both.csv 0.005 $(LEADS)/shifted_lead.csv
+	python3 scripts/compare_leads.py $(LEADS)/final_slow.csv $(LEADS)/final_fast.csv $(LEADS)/shifted_lead.csv \
+		>$(LEADS)/shifted_lead.txt; \
+		status=$$?; cat $(LEADS)/shifted_lead.txt; \
+		test $$status -eq 1 && grep -q "compare leads: FAIL, .* lead_ns" $(LEADS)/shifted_lead.txt
 
 check-hold-area-fails:
 	python3 tests/cases/hold_heavy.py $(BUILD)/hold_heavy.def

@@ -13,7 +13,8 @@ import sys
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 0.62
-UTILIZATION_TOLERANCE = 0.05
+UTILIZATION_BELOW = 0.005
+UTILIZATION_ABOVE = 0.025
 CHANNEL_MAX = 40.0
 HALO_MIN = 20.0
 KEEPOUT_SIZE = 300.0
@@ -21,6 +22,7 @@ KEEPOUT_EAST_OF_MIDLINE = 500.0
 PARTITION_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 PIN_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
+FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
 UPRIGHT = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 SCAN_TWIN = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
              "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
@@ -159,18 +161,26 @@ def check_partition(checker, design, sizes, settings):
                   f"{width:.2f} x {height:.2f} um, height {aspect:.3f} times the width "
                   f"(target {ASPECT} within {ASPECT_TOLERANCE:.0%})")
 
-    # Count every flop that is not yet a scan flop at the area of its scan twin, which replaces it after the floorplan
+    # Count every flop that is not yet a scan flop at the area of its scan twin, which replaces it after the
+    # floorplan, and leave out the fill cells that routing adds
     core = design.core()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     masters = [SCAN_TWIN.get(master, master) for master, *_ in design.components.values()]
     swapped = sum(1 for master, *_ in design.components.values() if master in SCAN_TWIN)
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters if master in sizes)
+    fill = [master for master in masters if FILL_PATTERN.match(master)]
+    fill_area = sum(sizes[master][0] * sizes[master][1] for master in fill if master in sizes)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters
+                    if master in sizes and not FILL_PATTERN.match(master))
+    macro_area = sum(sizes[master][0] * sizes[master][1] for master in masters
+                     if master in sizes and SRAM_PATTERN.match(master))
     unknown = sorted({master for master in masters if master not in sizes})
     utilization = cell_area / core_area
-    checker.check("partition utilization", not unknown and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{cell_area:.0f} um2 of cells and macros in {core_area:.0f} um2 of core, {utilization:.1%} "
-                  f"with {swapped} flops counted as scan flops "
-                  f"(target {UTILIZATION:.0%} within {UTILIZATION_TOLERANCE * 100:.0f} points)"
+    low, high = UTILIZATION - UTILIZATION_BELOW, UTILIZATION + UTILIZATION_ABOVE
+    checker.check("partition utilization", not unknown and low <= utilization <= high,
+                  f"{cell_area - macro_area:.0f} um2 of standard cells and {macro_area:.0f} um2 of macros in "
+                  f"{core_area:.0f} um2 of core, {utilization:.1%}, with {swapped} flops counted as scan flops "
+                  f"and {len(fill)} fill cells ({fill_area:.0f} um2) left out "
+                  f"(window {low:.1%} to {high:.1%})"
                   + (f", no size for {unknown[:3]}" if unknown else ""))
 
     macros = sorted(name for name, (master, *_) in design.components.items() if SRAM_PATTERN.match(master))
