@@ -54,7 +54,7 @@ eco-group: gds-group
 # Partition abstract for the top, from the routed partition
 GROUP_VIEWS = $(GROUP_FINAL)/msf_group.lef
 
-$(GROUP_VIEWS): $(GROUP_FINAL)/6_final.odb
+$(GROUP_VIEWS): $(GROUP_FINAL)/6_final.odb flow/view_parasitics.tcl flow/extract.tcl flow/via_resistance.tcl flow/corner_scale.tcl
 	$(call abstract,$(GROUP),eco,6_final,6_views)
 
 abstract-group: eco-group

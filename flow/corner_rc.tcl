@@ -1,10 +1,8 @@
-# Wire capacitance by corner
+# Wire capacitance of the flow's corners
 
-# The platform gives one set of wire values for every corner, while sign-off
-# extracts the slow corner with 12% more capacitance and the fast corner with
-# 12% less. Give the estimates the same spread, so that hold repair at the fast
-# corner and slew repair at the slow corner see the wires as sign-off will.
-set ::corner_rc_scale {slow 1.12 fast 0.88}
+# Give the estimates sign-off's spread, so that hold repair at the fast corner
+# and slew repair at the slow corner see the wires as sign-off will
+source flow/corner_scale.tcl
 
 proc ::corner_rc_apply {} {
     set file [open $::env(PLATFORM_DIR)/setRC.tcl]

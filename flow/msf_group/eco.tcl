@@ -207,7 +207,9 @@ proc guide_middle {boxes from to} {
     lindex $centres $index
 }
 
-set slow_limit 0.85
+# Sign-off's slow corner read up to 1.18 times this extraction's slew on such
+# nets (r22: 1.007 ns for a net left uncut), so nets are cut from 0.8 ns
+set slow_limit 0.8
 set slow_sinks [dict create]
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
@@ -266,6 +268,35 @@ puts "eco: $cut nets cut halfway along their routes"
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Buffer beside its pin each input port that drives a long wire itself. The
+# partition's timing views lump a port's wire into the pin's capacitance, which
+# put their input setup up to 0.1 ns off the routed block's at the slow corner
+# where a port drove 600 um or more. This comes last, so that only the port
+# nets and their neighbours at the edges are routed again.
+set port_reach 100.0
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in [concat $clock_ports scan_en]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $port_reach * $dbu} {
+        continue
+    }
+    set name port_[regsub -all {\W} [$bterm getName] _]
+    lappend port_buffers [get_full_name [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name]]
+}
+puts "eco: [llength $port_buffers] input ports buffered beside their pins"
 detailed_placement
 check_placement -verbose
 

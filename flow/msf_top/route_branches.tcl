@@ -21,7 +21,7 @@ proc ::route_extract {spef} {
     write_def $def
     set ::env(EXTRACT_DEF) $def
     set ::env(EXTRACT_SPEF) $spef
-    set log [exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/msf_top/extract.tcl 2>@1]
+    set log [exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/extract.tcl 2>@1]
     puts [join [lrange [split $log "\n"] end-2 end] "\n"]
     file delete $def
     set stream [open $spef]

@@ -23,7 +23,7 @@ TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/floorplan.tcl flow/msf_top/p
 	flow/msf_top/strip_region.tcl flow/msf_top/global_place.tcl flow/msf_top/port_buffers.tcl \
 	flow/fastroute.tcl flow/tracks.tcl flow/scan/swap_flops.tcl flow/scan/stitch_chains.tcl
 TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch_delay.tcl flow/msf_top/post_cts.tcl flow/msf_top/branches.tcl scripts/tap_report.tcl \
-	flow/corner_rc.tcl
+	flow/corner_rc.tcl flow/corner_scale.tcl
 
 .PHONY: top-place top-cts top-grt top-route top-final ci-top early-top tap-report tap-report-fails flat-timing flat-timing-fails \
 	hold-area-top current-top
@@ -58,12 +58,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCK)
 	$(call top_stage,do-cts)
 
 # Antenna cells at the partition boundary, global route and repair
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/msf_top/antennas.tcl flow/msf_top/pre_grt.tcl flow/msf_top/post_grt.tcl flow/corner_rc.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/msf_top/antennas.tcl flow/msf_top/pre_grt.tcl flow/msf_top/post_grt.tcl flow/corner_rc.tcl \
+	flow/corner_scale.tcl
 	$(call top_stage,do-grt)
 
 # Detailed route, the branch delays again on the routes, and fill cells
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/msf_top/route_branches.tcl flow/msf_top/branch_delay.tcl \
-	flow/msf_top/extract.tcl flow/via_resistance.tcl flow/corner_rc.tcl constraints/msf_top_ports.sdc \
+	flow/extract.tcl flow/via_resistance.tcl flow/corner_rc.tcl flow/corner_scale.tcl constraints/msf_top_ports.sdc \
 	flow/msf_top/trunk_routes.tcl tools/trunk_layers.tcl
 	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 

@@ -1,5 +1,7 @@
-# Extraction of the routed top in OpenROAD, for the branch delays and the hold repair on the routes
-# (flow/msf_top/route_branches.tcl). The layout comes as DEF. The cut layers get the technology LEF's resistance.
+# Extraction of a routed level in OpenROAD
+
+# Used for the top's branch delays and hold repair on the routes and for each level's timing views. The layout
+# comes as DEF, and the cut layers get the technology LEF's resistance.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
