@@ -45,20 +45,26 @@ flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(NUM_CORES) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" TRUNK_TOOL_TCL=$(TRUNK_TOOL_TCL) \
 	-o $(call results,$(1),$(2))/1_2_yosys.v -o $(call results,$(1),$(2))/1_2_yosys.sdc $(3)
 
-# Partition timing views and LEF from a saved stage, one session a corner, from
-# constraints without port drivers; the copy keeps the stage's number, so the
-# stock flow reads its parasitics from a routed stage
-# $(1) work folder, $(2) flow variant, $(3) saved stage such as 6_final, $(4) name of the copy such as 6_views
-define abstract
-	cp $(call results,$(1),msf_group,$(2))/$(3).odb $(call results,$(1),msf_group,$(2))/$(4).odb
-	sed '/set_driving_cell/d' $(call results,$(1),msf_group,$(2))/$(3).sdc >$(call results,$(1),msf_group,$(2))/$(4).sdc
-	if [ -f $(call results,$(1),msf_group,$(2))/$(3).spef ]; then \
-		cp $(call results,$(1),msf_group,$(2))/$(3).spef $(call results,$(1),msf_group,$(2))/$(4).spef; fi
+# Timing views and LEF of a level from a saved stage, one session a corner, from
+# constraints without port drivers, each corner with its own parasitics from
+# flow/view_parasitics.tcl; the copy keeps the stage's number, so the stock flow
+# reads its parasitics from a routed stage
+# $(1) work folder, $(2) level, $(3) flow variant, $(4) saved stage such as 6_final, $(5) name of the copy such as
+# 6_views, $(6) further variables of the level's flow
+define level_abstract
+	cp $(call results,$(1),$(2),$(3))/$(4).odb $(call results,$(1),$(2),$(3))/$(5).odb
+	sed '/set_driving_cell/d' $(call results,$(1),$(2),$(3))/$(4).sdc >$(call results,$(1),$(2),$(3))/$(5).sdc
+	$(call flow_script,$(1),$(2),$(3),flow/view_parasitics.tcl,$(5)_parasitics,VIEW_SOURCE=$(5) $(6))
 	for corner in slow typ fast; do \
-		$(call flow_stage,$(1),msf_group,FLOW_VARIANT=$(2) do-generate_abstract ABSTRACT_SOURCE=$(4) CORNERS=$$corner) \
+		cp $(call results,$(1),$(2),$(3))/$(5)_$$corner.spef $(call results,$(1),$(2),$(3))/$(5).spef || exit 1; \
+		$(call flow_stage,$(1),$(2),FLOW_VARIANT=$(3) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=$$corner $(6)) \
 			|| exit 1; \
 	done
 endef
+
+# Partition timing views and LEF
+# $(1) work folder, $(2) flow variant, $(3) saved stage, $(4) name of the copy
+abstract = $(call level_abstract,$(1),msf_group,$(2),$(3),$(4))
 
 # Timing of one saved stage at both corners, into the level's reports
 # $(1) work folder, $(2) level, $(3) stage such as 3_place
@@ -68,11 +74,11 @@ timing_report = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(3) run
 
 # Run a script of the layout in a variant of a level's flow, with the flow's settings
-# $(1) work folder, $(2) level, $(3) flow variant, $(4) script, $(5) log name
+# $(1) work folder, $(2) level, $(3) flow variant, $(4) script, $(5) log name, $(6) further variables
 flow_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(1) \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(3) \
-	RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=$(5) run
+	RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=$(5) $(6) run
 
 # Run an own script of the layout in the place-and-route tool, with 4 threads
 run_script = $(PLACE_AND_ROUTE) -threads 4 -exit $(1)
