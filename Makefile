@@ -196,3 +196,4 @@ include tests/checks.mk
 -include tools/equiv.mk
 -include tools/sim.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
