@@ -146,7 +146,7 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - The partition's SRAM lead is built at about 0.2 ns, and its skew is
        0.34 ns. The band's and the strip's lags are set on the routes, on
        sign-off's parasitics, within the architecture's 0.1 to 0.3 ns at both
-       corners (0.250 and 0.283 ns slow, 0.105 and 0.117 ns fast). Flat skew is
-       0.54 ns slow and hold-buffer area 1.36% (partition) and 1.31% (top),
-       run record r21.
+       corners (0.234 and 0.212 ns slow, 0.108 and 0.119 ns fast). Flat skew is
+       0.66 ns slow and hold-buffer area 1.36% (partition) and 1.20% (top),
+       run record r22.
      - skew, hold-buffer and flat timing scripts (clock tree stage)

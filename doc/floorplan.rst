@@ -41,8 +41,13 @@ is rounded up to 1,069.44 um (2,228 sites), an even number of 0.48 um tracks, so
 that the centre of the north edge lies on a Metal2 and Metal4 track. The height
 is 369 rows of 3.78 um, 1,394.82 um. The die adds ten sites (4.8 um) on the west
 and east and one row on the south and north, 1,079.04 x 1,402.38 um, whose height
-is 1.2997 times its width. At placement, with every flip-flop counted as its scan
-twin, the core is 60.0% full; the clock tree and its repairs bring it to about 62%.
+is 1.2997 times its width.
+
+Utilization is the area of the standard cells, fill cells left out, and of the
+macros over the area of the core (the rows' bounding box, 1,491,676 um2). The
+placed partition is 62.1% full. The clock tree, its repairs, the ECO and the
+183 input buffers beside the pins bring the routed partition to 63.9% (run
+record r22).
 
 Macros
 ~~~~~~
@@ -104,6 +109,22 @@ west     ``out_*`` and ``out_ready`` of outputs 0 to 3   254.5 to 458.6, 2.52 pi
 Placed MY, the east partitions present their egress pins on the die's east edge,
 and the clock pin stays at the centre of the north edge.
 
+Global placement pulls the buffer of an input port toward its loads, on the
+band lanes up to 800 um from the pin. A timing view lumps the wire that a port
+drives into the pin's capacitance, which put the partition's view up to 0.1 ns
+off the routed block at the slow corner (run record r22). The ECO therefore
+puts a buffer beside the pin of every input whose farthest load lies more than
+100 um away, 183 of them, as its last edit.
+
+.. figure:: images/msf_group_floorplan.png
+   :width: 500
+
+   The routed partition (``make pictures``): the four banks against the east
+   edge and the descriptor pair below them in blue, their pin channels hatched,
+   the placed cells in grey and the upper levels of the clock tree in red. The
+   band lanes enter on the north edge, the forwarded lanes leave on the south
+   edge and the egress links on the west edge.
+
 Power grid
 ~~~~~~~~~~
 
@@ -116,6 +137,14 @@ below and TopMetal1 above. The partition holds 2.0% of the 3% static drop limit.
 
 Top
 ---
+
+.. figure:: images/msf_top_floorplan.png
+   :width: 600
+
+   The routed top (``make pictures``), each partition drawn from its own DEF:
+   SRAMs in blue, partition outlines in black, placed cells in grey, the H-tree
+   in red, placement blockages hatched green and the monitor keep-out hatched
+   orange. The power grids are left out.
 
 Die
 ~~~
@@ -203,9 +232,12 @@ the grid's straps (563 um for each branch net and 278 to 283 um for each
 repeater's run), each reached from its buffers by a via stack and a short
 Metal5 jog. Drawn before global routing, they took away the global router's
 last way out of the top's congestion. The router's own per-net layer setting
-then keeps them there and every other net on Metal2 to TopMetal1. The tap
-arrivals match within 0.030 ns at the slow corner and 0.020 ns at the fast one
-on sign-off's extraction (run record r19).
+keeps every other net on Metal2 to TopMetal1 and the horizontal runs on
+TopMetal2. It does not hold the two vertical runs: in its first pass it rips
+them up where other nets short their via stacks, and routes them again on
+Metal2 to Metal5, and reports both nets as off their layers (run record r22).
+The four root-to-tap paths share those two nets, so their delay is common to
+all four taps.
 
 Side buffers at the branch points feed the top band's and the south strip's own
 trees, delayed so that those registers lag the partitions' by 0.1 to 0.3 ns at
@@ -221,8 +253,8 @@ extractor, cut resistance and capacitance spread by corner), until the lags lie
 in the window. The same stage then reads the port budgets again against the
 clock as routed and repairs slew, load and hold in every mode. The
 partitions' own tree delay comes from their timing view of each corner, looked
-up at that corner's slew at the clock pin. The band lags 0.250 ns slow and
-0.105 ns fast, the strip 0.283 ns and 0.117 ns (run record r21).
+up at that corner's slew at the clock pin. The band lags 0.234 ns slow and
+0.108 ns fast, the strip 0.212 ns and 0.119 ns (run record r22).
 
 Inside the partition the tree starts at the north clock pin, balanced with no
 skew on purpose. Each SRAM's clock pin hangs off the tree net that leads the
@@ -285,7 +317,7 @@ run it on every placement:
 check                                     limit
 ========================================  =========================================
 partition aspect                          1.3, within 2%
-partition utilization, flops as scan      62%, within 5 points
+partition utilization, flops as scan      61.5 to 64.5%, placed and routed
 macro orientations                        R0 and MX; partitions R0 and MY
 banks against the east edge, facing       three facing pairs, soft blockage in
 pairs                                     each pin channel
@@ -299,5 +331,10 @@ routing layers                            Metal1 to Metal5 in the partition,
 scan chains                               traced with ``--chains`` once stitched
 ========================================  =========================================
 
+The utilization window holds the 1.8 points that the flow adds between
+placement and routing, with half a point or more to spare on each side, so a
+partition more than half a point emptier or fuller than planned fails.
+``make floorplan-group-routed`` runs the check on the routed partition.
 ``make check-floorplan-fails`` moves the partition's clock pin to the south edge
-of a copy of the placed DEF and expects the check to fail.
+of a copy of the placed DEF and expects the check to fail, and ``make
+check-utilization-fails`` widens a placed partition's rows by 9% (57% full).

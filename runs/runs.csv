@@ -48,3 +48,15 @@ r20-ci,9291561,both levels,CI on a clean checkout (pass; 23 min 13 s),,,,,0,,
 r21-x15,ebf0b50,msf_top,sign-off slack and electrical (tree delay at each corner's slew),0.784,,0.012,,,,
 r21-ci,ebf0b50,both levels,CI on a clean checkout (pass; 24 min 27 s),,,,,0,,
 r21,ebf0b50,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 1 h 39 min),0.784,,0.012,,0,,
+r22-flat,ebf0b50 layouts; script of cdf9efe,flat both levels,flat timing of every path from the top's port reference (pass in every mode; port hold +0.012 ns fast),0.086,0.000,0.012,,,,
+r22-x22a,working tree on 4c53235,msf_top,sign-off slack and electrical against views on each corner's parasitics (r21 partition),0.732,,0.007,,,,
+r22-g22b,working tree on 4c53235,msf_group,input buffers moved after global placement (rejected; skew 0.514 ns; electrical fail),,,,,,,
+r22-g22c,working tree on 498aacf,msf_group,input buffers in the ECO's first round; second round at the slow capacitance (rejected; slew 1.475 ns),,,,,,,
+r22-g22e,working tree on 498aacf,msf_group,input buffers after the tree; ECO rounds at the slow capacitance (rejected; ECO did not converge),,,,,,,
+r22-g22f,working tree on 498aacf,msf_group,input buffers after the tree; r21 ECO (rejected; slew 1.061 ns),,,,,,,
+r22-g22g,working tree on 498aacf,msf_group,input buffers as the ECO's last edit (rejected; slew 1.007 ns),,,,,,,
+r22-g22h,working tree on 498aacf (committed in a639f56 and 0edb23a),msf_group,input buffers as the ECO's last edit; cuts from 0.8 ns (slack electrical clocks pass),0.093,,0.091,,,,
+r22-x22h,working tree on 498aacf (committed in a639f56 and 0edb23a),msf_top,sign-off slack electrical clocks against g22h's views,0.475,,0.009,,,,
+r22-ci,b302a98,both levels,CI on a clean checkout (pass; 27 min),,,,,0,,
+r22,b302a98,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 1 h 49 min),0.475,,0.009,,0,,
+r22-release,b302a98,both levels,signoff run --release on the r22 clone (SIGNOFF PASS at both levels),0.475,,0.009,,0,,

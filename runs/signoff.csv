@@ -2,31 +2,31 @@ name,figure,value
 msf_group,bench_cycles,3038
 msf_group,bench_egress_throughput_pct,100
 msf_group,bench_first_word_latency_max,35
-msf_group,cell_area_um2,479094
+msf_group,cell_area_um2,481906
 msf_group,core_area_um2,1.49168e+06
 msf_group,die_area_um2,1.51322e+06
 msf_group,excepted_endpoints,0
 msf_group,exceptions,5
-msf_group,hold_slack_ns,0.089834
+msf_group,hold_slack_ns,0.0905
 msf_group,period_ns,8
-msf_group,power_mw,34.0161
-msf_group,setup_slack_ns,0.087618
+msf_group,power_mw,34.3133
+msf_group,setup_slack_ns,0.093154
 msf_group,synth_cells,18322
 msf_group,timed_endpoints,35670
-msf_group,wire_length_um,2.99621e+06
+msf_group,wire_length_um,3.00096e+06
 msf_top,bench_cycles,3038
 msf_top,bench_egress_throughput_pct,100
 msf_top,bench_first_word_latency_max,35
-msf_top,cell_area_um2,527375
+msf_top,cell_area_um2,520695
 msf_top,core_area_um2,8.16219e+06
 msf_top,die_area_um2,8.2141e+06
 msf_top,excepted_endpoints,16
 msf_top,exceptions,7
-msf_top,hold_slack_ns,0.011999
+msf_top,hold_slack_ns,0.009154
 msf_top,max_delays_ns,8
 msf_top,period_ns,8
-msf_top,power_mw,181.276
-msf_top,setup_slack_ns,0.78382
+msf_top,power_mw,181.377
+msf_top,setup_slack_ns,0.474562
 msf_top,synth_cells,11987
 msf_top,timed_endpoints,49461
-msf_top,wire_length_um,2.43193e+06
+msf_top,wire_length_um,2.36422e+06
