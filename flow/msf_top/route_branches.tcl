@@ -10,6 +10,9 @@ source flow/msf_top/branch_delay.tcl
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_branches.spef
 
+# Release the trunks for extraction, and hold them again as special nets around each detailed route below
+::trunk_release
+
 # Extract the routes and read them back for timing. The extraction runs in OpenROAD on the layout as DEF, with the
 # technology LEF's cut resistance, and each corner reads it with the capacitance spread of flow/corner_rc.tcl, as
 # sign-off's parasitics come: the place-and-route tool's own extraction, read alike at both corners, put the band's
@@ -157,7 +160,9 @@ for {set round 1} {1} {incr round} {
         }
     }
     global_route -end_incremental
+    ::trunk_freeze
     detailed_route {*}$::all_args
+    ::trunk_release
     puts "route branches: round $round, [llength $::branch_new_stages] new delay stages"
 }
 
@@ -239,6 +244,8 @@ dict for {name pins} [::route_signatures] {
 }
 puts "route branches: hold repair, $added new cells, $touched nets routed again"
 global_route -end_incremental
+::trunk_freeze
 detailed_route {*}$::all_args
+::trunk_release
 ::route_extract $spef
 report_worst_slack -min -digits 3

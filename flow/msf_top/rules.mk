@@ -26,7 +26,7 @@ TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch
 	flow/corner_rc.tcl flow/corner_scale.tcl
 
 .PHONY: top-place top-cts top-grt top-route top-final ci-top early-top tap-report tap-report-fails flat-timing flat-timing-fails \
-	hold-area-top current-top
+	hold-area-top current-top trunk-layers check-trunk-layers-fails
 
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
@@ -149,3 +149,24 @@ early-top: $(TOP_RESULTS)/3_place.odb
 # macros, supplies, routes and slack, which fail on what signoff/pending does not list
 ci-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/msf_top.toml --only sdc,constrained,macros,grid,routing,slack --out $(SIGNOFF_OUT)/msf_top.ci
+
+# The H-tree's trunks on their planned layers in the routed top's database, at least 95% of each net's length
+TRUNK_NETS = clk_trunk clk_centre clk_run_* clk_north clk_south
+TRUNK_CASE = $(BUILD)/trunk_on_metal4
+trunk_check = TRUNK_DB=$(1) TRUNK_NETS="$(TRUNK_NETS)" TRUNK_LAYERS=TopMetal1-TopMetal2 \
+	$(call run_script,scripts/check_trunks.tcl)
+
+trunk-layers: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_REPORTS)
+	$(call trunk_check,$(TOP_RESULTS)/6_final.odb) >$(TOP_REPORTS)/6_trunk_layers.txt 2>&1; \
+		status=$$?; grep "^trunk layers" $(TOP_REPORTS)/6_trunk_layers.txt; exit $$status
+
+# The trunk check must fail on a copy of the routed top with clk_trunk's run moved to Metal4, naming that net
+check-trunk-layers-fails: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TRUNK_CASE)
+	DB=$(TOP_RESULTS)/6_final.odb NET=clk_trunk OUT=$(TRUNK_CASE)/moved.odb \
+		$(call run_script,tests/cases/trunk_on_metal4.tcl) >$(TRUNK_CASE)/moved.log 2>&1 \
+		|| { tail -3 $(TRUNK_CASE)/moved.log; exit 1; }
+	$(call trunk_check,$(TRUNK_CASE)/moved.odb) >$(TRUNK_CASE)/moved.txt 2>&1; \
+		status=$$?; grep "^trunk layers" $(TRUNK_CASE)/moved.txt; \
+		test $$status -eq 1 && grep -q "^trunk layers: FAIL off the planned layers: clk_trunk$$" $(TRUNK_CASE)/moved.txt

@@ -252,6 +252,7 @@ proc ::trunk_run {net_name layer pin_names} {
     # Draw the net and keep the next trunks off it
     set net [$block findNet $net_name]
     ::trunk_draw $net $layer $track $pins
+    dict set ::trunk_drawn $net_name [list $layer $track $pins]
     set ends [lmap pin $pins {lindex $pin [expr {$vertical ? 1 : 0}]}]
     set low [tcl::mathfunc::min {*}$ends]
     set high [tcl::mathfunc::max {*}$ends]
@@ -261,7 +262,50 @@ proc ::trunk_run {net_name layer pin_names} {
               [expr {double($track) / $dbu}] [expr {double($high - $low) / $dbu}] [llength $pins]]
 }
 
+# Make the drawn trunks special nets, their shapes special wires. The detailed router leaves a special net's
+# shapes in place and routes the other nets round them, where it may rip up an ordinary net's wires and route them
+# on other layers, as it did to both vertical runs in r21.
+proc ::trunk_freeze {} {
+    set block [ord::get_db_block]
+    dict for {name drawn} $::trunk_drawn {
+        set net [$block findNet $name]
+        set swire [odb::dbSWire_create $net ROUTED]
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set box [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
+        $net setSpecial
+    }
+    puts "trunk routes: [dict size $::trunk_drawn] trunks special"
+}
+
+# Make the trunks ordinary routed nets again, drawn as before, so that extraction and timing see their wires
+proc ::trunk_release {} {
+    set block [ord::get_db_block]
+    dict for {name drawn} $::trunk_drawn {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        ::trunk_draw $net {*}$drawn
+    }
+    puts "trunk routes: [dict size $::trunk_drawn] trunks ordinary"
+}
+
 # Blockages of both layers
+set ::trunk_drawn [dict create]
 set ::trunk_boxes [dict create $vertical [::trunk_blockages $vertical] $horizontal [::trunk_blockages $horizontal]]
 
 # Vertical runs down the centre channel: the root to the centre point, and the centre point to both branch points
@@ -288,6 +332,9 @@ foreach branch {north south} {
     }
     ::trunk_run clk_$branch $horizontal $pins
 }
+
+# Keep the trunks in place through detailed routing and its antenna rounds; route_branches.tcl releases them
+::trunk_freeze
 
 # Hold the detailed router to these layers with the tool's own settings, where it needs them
 if {[info exists ::env(TRUNK_TOOL_TCL)] && $::env(TRUNK_TOOL_TCL) ne ""} {
