@@ -10,6 +10,9 @@ $(shell mkdir -p "$$(readlink -f $(BUILD))")
 
 include tools/tools.mk
 
+# Monitor keep-out of the top, for the flow and the checks
+include flow/msf_top/keepout.mk
+
 .PHONY: flow synth-group synth-top place-group place-top groute-group route-group gds-group eco-group abstract-group \
 	floorplan-study \
 	check-floorplan-fails timing-group timing-top clock-group hold-area-group current-group checks-group \
@@ -197,3 +200,4 @@ include tests/checks.mk
 -include tools/sim.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
+-include flow/monitor_site.mk

@@ -99,14 +99,34 @@ def read_sizes(lef_files):
 
 
 def read_config(path):
-    """Variables of a flow configuration, as written."""
+    """Variables of a flow configuration and the files it includes, as written."""
     settings = {}
     with open(path) as stream:
         for line in stream:
             m = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
             if m:
                 settings[m.group(1)] = m.group(2).strip()
+            # Read an included file from the folder that make runs in, as make does
+            m = re.match(r"\s*include\s+(\S+)\s*$", line)
+            if m:
+                if not os.path.isfile(m.group(1)):
+                    sys.exit(f"floorplan check: FAIL {path} includes {m.group(1)}, which is missing")
+                settings.update(read_config(m.group(1)))
     return settings
+
+
+def read_keepout(settings):
+    """The monitor keep-out of the settings, x1 y1 x2 y2 in um."""
+    text = settings.get("MONITOR_KEEPOUT")
+    if text is None:
+        sys.exit("floorplan check: FAIL no MONITOR_KEEPOUT in the settings")
+    try:
+        keepout = tuple(float(value) for value in text.split())
+    except ValueError:
+        keepout = ()
+    if len(keepout) != 4 or keepout[0] >= keepout[2] or keepout[1] >= keepout[3]:
+        sys.exit(f"floorplan check: FAIL MONITOR_KEEPOUT '{text}' is not x1 y1 x2 y2 in um")
+    return keepout
 
 
 class Checker:
@@ -263,8 +283,14 @@ def check_top(checker, design, sizes, settings):
     checker.check("partitions on the vertical midline", abs(array_centre - midline) < 1.0,
                   f"array centre {array_centre:.2f}, midline {midline:.2f} um")
 
-    centre = midline + KEEPOUT_EAST_OF_MIDLINE
-    keepout = (centre - KEEPOUT_SIZE / 2, bottom, centre + KEEPOUT_SIZE / 2, bottom + KEEPOUT_SIZE)
+    keepout = read_keepout(settings)
+    size = (keepout[2] - keepout[0], keepout[3] - keepout[1])
+    east = (keepout[0] + keepout[2]) / 2 - midline
+    checker.check("keep-out on the south edge, its size and place", abs(size[0] - KEEPOUT_SIZE) < 0.005 and
+                  abs(size[1] - KEEPOUT_SIZE) < 0.005 and abs(east - KEEPOUT_EAST_OF_MIDLINE) < 0.005 and
+                  abs(keepout[1] - bottom) < 0.005,
+                  f"{size[0]:.2f} x {size[1]:.2f} um from y {keepout[1]:.2f}, centred {east:.2f} um east of the midline "
+                  f"(target {KEEPOUT_SIZE:.0f} um square at the edge, {KEEPOUT_EAST_OF_MIDLINE:.0f} um east)")
     placement = [box for kind, box in design.blockages if kind == "placement" and inside(keepout, box)]
     checker.check("placement blockage over the keep-out", bool(placement),
                   f"keep-out {keepout[0]:.1f} {keepout[1]:.1f} {keepout[2]:.1f} {keepout[3]:.1f}")

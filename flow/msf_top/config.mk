@@ -27,6 +27,7 @@ export CORNERS = slow fast
 # Floorplan: die 2,258.88 x 3,636.36 um, core inset ten sites and one row from the die edge
 export DIE_AREA = 0 0 2258.88 3636.36
 export CORE_AREA = 4.8 3.78 2254.08 3632.58
+include flow/msf_top/keepout.mk
 export MAKE_TRACKS = flow/tracks.tcl
 export FOOTPRINT_TCL = flow/msf_top/floorplan.tcl
 export TAPCELL_TCL = flow/msf_top/rows.tcl

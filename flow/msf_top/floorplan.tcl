@@ -61,9 +61,12 @@ foreach inst $tables {
     create_blockage -region $region
 }
 
-# Keep-out for the process and temperature monitor: 300 um square on the south edge, centred 500 um east of the midline.
-# Only the top's TopMetal2 grid may cross it, so every lower layer gets a routing obstruction.
-set ::keepout [list [expr {$midline + 350.0}] 0.0 [expr {$midline + 650.0}] 300.0]
+# Keep-out for the process and temperature monitor, in um. Only the top's TopMetal2 grid may cross it, so every lower
+# layer gets a routing obstruction.
+if {![info exists ::env(MONITOR_KEEPOUT)] || [llength $::env(MONITOR_KEEPOUT)] != 4} {
+    error "MONITOR_KEEPOUT must hold the keep-out as x1 y1 x2 y2 in um"
+}
+set ::keepout $::env(MONITOR_KEEPOUT)
 create_blockage -region $::keepout
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]

@@ -6,13 +6,12 @@ cut_rows -halo_width_x 2 -halo_width_y 2
 # Remove the rows from the keep-out, which then gets no Metal1 rails either
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set midline [expr {[[$block getDieArea] xMax] / 2}]
-set keepout_left [expr {$midline + 350 * $dbu}]
-set keepout_right [expr {$midline + 650 * $dbu}]
-set keepout_top [expr {300 * $dbu}]
+lassign [lmap value $::env(MONITOR_KEEPOUT) {expr {round($value * $dbu)}}] \
+    keepout_left keepout_bottom keepout_right keepout_top
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $keepout_top || [$box xMax] <= $keepout_left || [$box xMin] >= $keepout_right} {
+    if {[$box yMin] >= $keepout_top || [$box yMax] <= $keepout_bottom || [$box xMax] <= $keepout_left ||
+        [$box xMin] >= $keepout_right} {
         continue
     }
     set site [$row getSite]

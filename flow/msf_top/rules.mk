@@ -19,7 +19,7 @@ top_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) \
 	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
 
-TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
+TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/keepout.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
 	flow/msf_top/strip_region.tcl flow/msf_top/global_place.tcl flow/msf_top/port_buffers.tcl \
 	flow/fastroute.tcl flow/tracks.tcl flow/scan/swap_flops.tcl flow/scan/stitch_chains.tcl
 TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch_delay.tcl flow/msf_top/post_cts.tcl flow/msf_top/branches.tcl scripts/tap_report.tcl \

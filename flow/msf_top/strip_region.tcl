@@ -11,7 +11,7 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double
 set south [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "msf_group" ? [[$inst getBBox] yMin] : [continue]}
 }]]
-set keepout_west [expr {[[$block getDieArea] xMax] / 2.0 / $dbu + 350.0}]
+set keepout_west [lindex $::env(MONITOR_KEEPOUT) 0]
 set strip_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu) + 5 * $row_height}] \
                    [expr {$keepout_west - 2.0}] [expr {$south / double($dbu) - 2.0}]]
 set strip [odb::dbRegion_create $block south_strip]
