@@ -2,7 +2,8 @@
 
 HANDOFF = $(BUILD)/handoff
 
-.PHONY: signoff release handoff top-views handoff-views handoff-readback check-lef-fails check-view-timing-fails
+.PHONY: signoff release handoff top-views handoff-views handoff-readback check-lef-fails check-view-timing-fails \
+	check-handoff-sdc-fails check-handoff-paths-fails
 
 # Every level to GDS, the sign-off command on each, then the project's own checks. The whole sign-off runs hold
 # the bench, coverage and mutants of the test command, so it is not run first. The partition is signed off before
@@ -10,7 +11,8 @@ HANDOFF = $(BUILD)/handoff
 # fails, and the target fails at the end, naming them.
 SIGNOFF_STEPS = checks-group hold-area-top current-top tap-report flat-timing scan-shift xcheck-rtl xcheck-netlist \
 	top-views handoff-views handoff-readback check-utilization-fails check-leads-fails flat-timing-fails check-lef-fails \
-	check-view-timing-fails
+	check-view-timing-fails check-handoff-sdc-fails check-handoff-paths-fails keepout-top check-keepout-fails \
+	check-lef-opening-fails trunk-layers check-trunk-layers-fails
 
 signoff:
 	$(MAKE) --no-print-directory abstract-group
@@ -33,23 +35,38 @@ release:
 	signoff run signoff/msf_group.toml --release --out $(SIGNOFF_OUT)/msf_group.release
 	signoff run signoff/msf_top.toml --release --out $(SIGNOFF_OUT)/msf_top.release
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, from the routed layouts and sign-off's extraction, with
-# the partition's port budgets and the top's H-tree script, tap reports and flat timing, then read back from the
-# hand-off folder. Sign-off's parasitics, tap reports and flat timing come from make signoff, and the layouts are
-# taken as they stand, so that the partition's ECO is not run again.
+# GDS, LEF, Liberty views of every mode, netlist, SPEF and SDC of both levels, from the routed layouts and
+# sign-off's extraction, with the partition's port budgets and the top's H-tree script, tap reports and flat timing,
+# then read back from the hand-off folder. Each mode and corner has an SDC of its own that names the register whose
+# clock arrival the port budgets count from, as sign-off chose it at that corner, so that the folder needs nothing
+# of the sign-off command. Sign-off's parasitics, tap reports and flat timing come from make signoff, and the
+# layouts are taken as they stand, so that the partition's ECO is not run again.
 handoff: $(GROUP_VIEWS) top-final
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-readback
 
 # Inputs of the hand-off, each with the target that makes it
-GROUP_ABSTRACT = $(GROUP_FINAL)/msf_group.lef $(foreach corner,slow typ fast,$(GROUP_FINAL)/msf_group_$(corner).lib)
+GROUP_ABSTRACT = $(GROUP_FINAL)/msf_group.lef $(foreach corner,slow typ fast,$(GROUP_FINAL)/msf_group_$(corner).lib) \
+	$(foreach mode,$(TEST_MODES),$(foreach corner,slow typ fast,$(GROUP_FINAL)/test_views/msf_group_$(mode)_$(corner).lib))
 HANDOFF_INPUTS = \
 	$(GROUP_FINAL)/6_final.gds=abstract-group $(GROUP_ABSTRACT:%=%=abstract-group) \
 	$(TOP_RESULTS)/6_final.gds=top-final $(TOP_VIEWS:%=%=top-views) \
 	$(foreach level,msf_group msf_top,$(foreach netlist,final.v final.pg.v,$(SIGNOFF_OUT)/$(level)/layout/$(netlist)=signoff)) \
 	$(TOP_TAPS:%=%=tap-report) $(FLAT_REPORT)=flat-timing
 HANDOFF_CORNERS = slow typ fast
+TEST_MODES = capture shift
+HANDOFF_LOGS = $(BUILD)/handoff_logs
+
+# Sessions in the timer that sign-off uses, where its choices and figures must be reproduced exactly
+signoff_timer = openroad -no_init -no_splash -threads 4 -exit $(1)
+
+# Hand-off constraints of one level, mode and corner, with the port reference that sign-off chooses at that corner
+# $(1) hand-off folder, $(2) level, $(3) mode, $(4) corner
+handoff_sdc = SDC_LEVEL=$(2) SDC_MODE=$(3) SDC_CORNER=$(4) SDC_FOLDER=$(1)/$(2) SDC_PARTITION=$(1)/msf_group \
+	SDC_OUT=$(1)/$(2)/constraints/$(2)_$(3)_$(4).sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(call signoff_timer,scripts/handoff_sdc.tcl) >$(HANDOFF_LOGS)/sdc_$(2)_$(3)_$(4).log 2>&1 \
+	&& tail -1 $(HANDOFF_LOGS)/sdc_$(2)_$(3)_$(4).log || { tail -3 $(HANDOFF_LOGS)/sdc_$(2)_$(3)_$(4).log; false; }
 
 handoff-views:
 	missing=0; \
@@ -80,25 +97,34 @@ handoff-views:
 	cp $(SIGNOFF_OUT)/msf_group/layout/final.v $(HANDOFF)/msf_group/msf_group.v
 	cp $(SIGNOFF_OUT)/msf_group/layout/final.pg.v $(HANDOFF)/msf_group/msf_group.pg.v
 	cp $(GROUP_ABSTRACT) $(HANDOFF)/msf_group/
-	cp constraints/msf_group*.sdc $(HANDOFF)/msf_group/constraints/
 	python3 scripts/port_budgets.py --level msf_group --netlist $(GROUP_FINAL)/6_final.v \
 		--output $(HANDOFF)/msf_group/msf_group_budgets.txt
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/msf_top/msf_top.gds
 	cp $(SIGNOFF_OUT)/msf_top/layout/final.v $(HANDOFF)/msf_top/msf_top.v
 	cp $(SIGNOFF_OUT)/msf_top/layout/final.pg.v $(HANDOFF)/msf_top/msf_top.pg.v
 	cp $(TOP_VIEWS) $(HANDOFF)/msf_top/
-	cp constraints/msf_top*.sdc $(HANDOFF)/msf_top/constraints/
 	cp flow/msf_top/htree.tcl $(TOP_TAPS) $(FLAT_REPORT) $(HANDOFF)/msf_top/
 	for level in msf_group msf_top; do \
 		for corner in $(HANDOFF_CORNERS); do \
 			cp $(SIGNOFF_OUT)/$$level/parasitics/*$${corner}*.spef $(HANDOFF)/$$level/ || exit 1; \
 		done; \
 	done
-	ls -l $(HANDOFF)/msf_group $(HANDOFF)/msf_top
+
+	rm -rf $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS)
+	for level in msf_group msf_top; do \
+		for mode in $(VIEW_MODES); do \
+			for corner in $(HANDOFF_CORNERS); do \
+				$(call handoff_sdc,$(HANDOFF),$${level},$${mode},$${corner}) || exit 1; \
+			done; \
+		done; \
+	done
+	ls -l $(HANDOFF)/msf_group $(HANDOFF)/msf_top $(HANDOFF)/msf_group/constraints $(HANDOFF)/msf_top/constraints
 
 # Timing views and LEF of the routed top, made as the partition's are. The views are written again when the routed
 # top is newer than any of them, by their time stamps alone, so that this target never rebuilds a layout.
-TOP_VIEWS = $(TOP_RESULTS)/msf_top.lef $(foreach corner,slow typ fast,$(TOP_RESULTS)/msf_top_$(corner).lib)
+TOP_VIEWS = $(TOP_RESULTS)/msf_top.lef $(foreach corner,slow typ fast,$(TOP_RESULTS)/msf_top_$(corner).lib) \
+	$(foreach mode,$(TEST_MODES),$(foreach corner,slow typ fast,$(TOP_RESULTS)/test_views/msf_top_$(mode)_$(corner).lib))
 
 top-views:
 	test -f $(TOP_RESULTS)/6_final.odb || { echo "top-views: no routed top in $(TOP_RESULTS); run make top-final"; exit 1; }
@@ -108,8 +134,14 @@ top-views:
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/msf_top.lef
 	ls -l $(TOP_VIEWS)
 
+# The top's test-mode views are written against the partition's views of the same mode, so that the top's scan
+# enable and reset reach the partitions' registers as they do on the chip. $$mode is the shell's loop variable.
+TOP_TEST_PARTITION = PARTITION=$(dir $(TOP_PARTITION))test_views/msf_group_$$mode
+
 $(TOP_RESULTS)/msf_top.lef:
-	$(call level_abstract,$(TOP),msf_top,base,6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS))
+	$(call level_abstract,$(TOP),msf_top,base,6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS),$(TOP_TEST_PARTITION))
+	python3 scripts/open_monitor_site.py --lef $@ --def $(TOP_RESULTS)/6_final.def --keepout "$(MONITOR_KEEPOUT)" \
+		--output $@ || { rm -f $@; exit 1; }
 
 
 # Port timing of one level, corner, mode and source (liberty or routed) of a hand-off folder, as CSV
@@ -120,11 +152,10 @@ view_timing = VIEW_LEVEL=$(2) VIEW_CORNER=$(3) VIEW_MODE=$(4) VIEW_SOURCE=$(5) V
 	$(call run_script,scripts/view_timing.tcl) >$(6)/$(2)_$(3)_$(4)_$(5).log 2>&1 \
 	|| { tail -3 $(6)/$(2)_$(3)_$(4)_$(5).log; false; }
 
-# Read-back of the hand-off: each level's LEF against its routed DEF, and each Liberty view against the routed block
-# at the same corner, with sign-off's parasitics of that corner and the handed-off constraints. Sign-off writes a
-# typical extraction beside the slow and fast ones without timing it, and the typical views are compared against
-# it. Every mode is timed, but only func is judged, since the views are written in that mode and lack the test
-# paths (scan enable, the top's scan outputs).
+# Read-back of the hand-off: each level's LEF against its routed DEF, each Liberty view against the routed block
+# at the same corner and mode, with sign-off's parasitics of that corner and the handed-off constraints, the port
+# paths under those constraints against sign-off's own report, and every file for paths of the build machine.
+# Sign-off writes a typical extraction beside the slow and fast ones, and the typical views are compared against it.
 READBACK = $(HANDOFF)/readback
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func capture shift
@@ -138,14 +169,33 @@ VIEW_TOLERANCE = 0.05
 # from the clock at the block's pin, so the two differ by the clock latency of the reset synchronizer
 VIEW_SKIPS = "msf_top:func:rst_n:input_setup=set_max_delay -ignore_clock_latency bounds it, a Liberty arc counts from the clock"
 
+# Under the hand-off constraints, the slack at every endpoint of a port path must be sign-off's within 0.01 ns. A
+# reference register other than sign-off's moves those slacks by the difference of the two clock arrivals, and at
+# an input timed from the falling edge by that of the falling arrivals, which reached 0.02 ns between two registers
+# whose rising arrivals were 0.1 ps apart. The paths are timed in sign-off's timer, since the place-and-route
+# tool's timer takes an output delay's reference pin at its early arrival for setup and its late one for hold,
+# which put the top's outputs 0.23 ns from sign-off at the slow corner.
+PORT_TOLERANCE = 0.01
+
+# Port path slack of one level, corner and mode of a hand-off folder
+# $(1) hand-off folder, $(2) level, $(3) corner, $(4) mode, $(5) output folder
+port_slack = PORT_LEVEL=$(2) PORT_CORNER=$(3) PORT_MODE=$(4) PORT_FOLDER=$(abspath $(1))/$(2) \
+	PORT_PARTITION=$(abspath $(1))/msf_group PORT_OUT=$(abspath $(5))/$(2)_$(3)_$(4) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+	$(call signoff_timer,scripts/port_slack.tcl) >$(5)/$(2)_$(3)_$(4).log 2>&1 \
+	|| { tail -3 $(5)/$(2)_$(3)_$(4).log; false; }
+
+# Absolute paths of the build machine, beside the roots of a file system that the check knows
+HANDOFF_PATHS = $(CURDIR) $(abspath $(BUILD)) $(realpath $(BUILD)) $(PDK_ROOT) $(FLOW_HOME)
+
 handoff-readback:
 	rm -rf $(READBACK)
-	mkdir -p $(READBACK)
+	mkdir -p $(READBACK)/ports
 	failed=""; \
 	python3 scripts/check_lef.py --level msf_group --lef $(HANDOFF)/msf_group/msf_group.lef --def $(GROUP_FINAL)/6_final.def \
 		|| failed="$$failed lef:msf_group"; \
 	python3 scripts/check_lef.py --level msf_top --lef $(HANDOFF)/msf_top/msf_top.lef --def $(TOP_RESULTS)/6_final.def \
-		|| failed="$$failed lef:msf_top"; \
+		--keepout "$(MONITOR_KEEPOUT)" || failed="$$failed lef:msf_top"; \
 	for level in msf_group msf_top; do \
 		for corner in $(VIEW_CORNERS); do \
 			for mode in $(VIEW_MODES); do \
@@ -153,14 +203,22 @@ handoff-readback:
 					$(call view_timing,$(HANDOFF),$${level},$${corner},$${mode},$${source},$(READBACK)) \
 						|| failed="$$failed timing:$$level:$$corner:$$mode:$$source"; \
 				done; \
+				$(call port_slack,$(HANDOFF),$${level},$${corner},$${mode},$(READBACK)/ports) \
+					|| failed="$$failed ports:$$level:$$corner:$$mode"; \
 			done; \
 			grep -h "^view timing: parasitics" $(READBACK)/$${level}_$${corner}_func_routed.log; \
 		done; \
 	done; \
 	python3 scripts/compare_view_timing.py $(READBACK) --tolerance $(VIEW_TOLERANCE) --corners "$(VIEW_CORNERS)" \
-		--modes "$(VIEW_MODES)" --judge func --skip $(VIEW_SKIPS) --table $(READBACK)/view_timing.csv \
+		--modes "$(VIEW_MODES)" --judge "$(VIEW_MODES)" --skip $(VIEW_SKIPS) --table $(READBACK)/view_timing.csv \
 		>$(READBACK)/view_timing.txt || failed="$$failed view-timing"; \
 	cat $(READBACK)/view_timing.txt; \
+	python3 scripts/compare_port_slack.py $(READBACK)/ports --signoff $(SIGNOFF_OUT) --corners "$(VIEW_CORNERS)" \
+		--modes "$(VIEW_MODES)" --tolerance $(PORT_TOLERANCE) --table $(READBACK)/port_slack.csv \
+		>$(READBACK)/port_slack.txt || failed="$$failed port-slack"; \
+	cat $(READBACK)/port_slack.txt; \
+	python3 scripts/check_handoff_paths.py $(HANDOFF)/msf_group $(HANDOFF)/msf_top $(addprefix --prefix ,$(HANDOFF_PATHS)) \
+		|| failed="$$failed paths"; \
 	if [ -n "$$failed" ]; then echo "handoff readback: failed:$$failed"; exit 1; fi; \
 	echo "handoff readback: every view read back"
 
@@ -182,7 +240,8 @@ check-lef-fails:
 		test $$status -eq 1 && grep -q "routing layer TopMetal1 has no obstruction" $(LEF_CASE)/open_layer.txt
 
 # The view check must pass on the partition's slow view against the parasitics that the view was written from,
-# and fail on a copy whose clock-to-output tables of fwd_data[0] are half as long again, naming that port
+# with the hand-off constraints, and fail on a copy whose clock-to-output tables of fwd_data[0] are half as long
+# again, naming that port
 VIEW_CASE = $(BUILD)/scaled_arc
 VIEW_CASE_SPEF ?= $(GROUP_FINAL)/6_views_slow.spef
 
@@ -190,7 +249,7 @@ check-view-timing-fails:
 	rm -rf $(VIEW_CASE)
 	for case in views scaled; do \
 		mkdir -p $(VIEW_CASE)/$$case/msf_group $(VIEW_CASE)/$$case/timing; \
-		cp -r constraints $(VIEW_CASE)/$$case/msf_group/; \
+		cp -r $(HANDOFF)/msf_group/constraints $(VIEW_CASE)/$$case/msf_group/; \
 		ln -s $(abspath $(GROUP_FINAL))/6_final.v $(VIEW_CASE)/$$case/msf_group/msf_group.v; \
 		ln -s $(abspath $(VIEW_CASE_SPEF)) $(VIEW_CASE)/$$case/msf_group/written_slow.spef; \
 	done
@@ -208,3 +267,44 @@ check-view-timing-fails:
 		--tolerance $(VIEW_TOLERANCE) >$(VIEW_CASE)/scaled.txt; \
 		status=$$?; cat $(VIEW_CASE)/scaled.txt; \
 		test $$status -eq 1 && grep -q "fwd_data\[0\]: clock to output" $(VIEW_CASE)/scaled.txt
+
+# The port slack check must fail on the top's slow functional constraints naming a register whose clock arrives
+# 0.02 ns after sign-off's reference, naming the reference and the ports, and a read-back session must refuse
+# constraints that load the sign-off command's procedures
+SDC_CASE = $(BUILD)/other_reference
+
+check-handoff-sdc-fails:
+	rm -rf $(SDC_CASE)
+	mkdir -p $(SDC_CASE)/moved/msf_top/constraints $(SDC_CASE)/moved/ports $(SDC_CASE)/helper/timing
+	for file in $(HANDOFF)/msf_top/*; do \
+		test -d $$file || ln -s $$(readlink -f $$file) $(SDC_CASE)/moved/msf_top/ || exit 1; \
+	done
+	ln -s $(abspath $(HANDOFF))/msf_group $(SDC_CASE)/moved/msf_group
+	python3 tests/cases/other_reference.py $(HANDOFF)/msf_top/constraints/msf_top_func_slow.sdc \
+		$(SIGNOFF_OUT)/msf_top/timing/func/slow_*/sta.tsv 0.02 $(SDC_CASE)/moved/msf_top/constraints/msf_top_func_slow.sdc
+	$(call port_slack,$(SDC_CASE)/moved,msf_top,slow,func,$(SDC_CASE)/moved/ports)
+	python3 scripts/compare_port_slack.py $(SDC_CASE)/moved/ports --signoff $(SIGNOFF_OUT) --levels msf_top --corners slow \
+		--modes func --tolerance $(PORT_TOLERANCE) >$(SDC_CASE)/moved.txt; \
+		status=$$?; cat $(SDC_CASE)/moved.txt; \
+		test $$status -eq 1 && grep -q "msf_top slow func: reference .* arrives at" $(SDC_CASE)/moved.txt \
+			&& grep -Eq "msf_top slow func: [a-z_]+\[[0-9]+\]: (setup|hold) slack" $(SDC_CASE)/moved.txt
+	python3 tests/cases/planted_path.py $(HANDOFF)/msf_group $(SDC_CASE)/helper/msf_group \
+		--sdc constraints/msf_group_func_slow.sdc --helper /opt/signoff/sdc.tcl --lef msf_group.lef --origin $(abspath $(GROUP_FINAL))
+	$(call view_timing,$(SDC_CASE)/helper,msf_group,slow,func,routed,$(SDC_CASE)/helper/timing); \
+		status=$$?; \
+		test $$status -ne 0 && grep -q "FAIL at_mean_arrival is defined after reading the constraints" \
+			$(SDC_CASE)/helper/timing/msf_group_slow_func_routed.log
+
+# The path check must fail on the partition's hand-off with constraints that source the sign-off helper by its
+# absolute path, and a LEF that names the routed partition's database, naming both
+PATH_CASE = $(BUILD)/planted_path
+
+check-handoff-paths-fails:
+	rm -rf $(PATH_CASE)
+	python3 tests/cases/planted_path.py $(HANDOFF)/msf_group $(PATH_CASE)/msf_group --sdc constraints/msf_group_func_slow.sdc \
+		--helper /opt/signoff/sdc.tcl --lef msf_group.lef --origin $(abspath $(GROUP_FINAL))/6_final.odb
+	python3 scripts/check_handoff_paths.py $(PATH_CASE)/msf_group $(addprefix --prefix ,$(HANDOFF_PATHS)) \
+		>$(PATH_CASE)/report.txt; \
+		status=$$?; cat $(PATH_CASE)/report.txt; \
+		test $$status -eq 1 && grep -q "msf_group_func_slow.sdc, line [0-9]*: /opt/signoff/sdc.tcl" $(PATH_CASE)/report.txt \
+			&& grep -q "msf_group.lef, line [0-9]*: $(abspath $(GROUP_FINAL))/6_final.odb" $(PATH_CASE)/report.txt

@@ -2,8 +2,8 @@
 
 # One level, corner, mode and source a session. VIEW_FOLDER is the level's hand-off folder, with its netlist,
 # Liberty, parasitics and constraints/; VIEW_SOURCE is liberty (the level's timing view alone) or routed (the final
-# netlist with the corner's extracted parasitics). The top's routed netlist takes the partition's view from
-# VIEW_PARTITION. Rows go to VIEW_OUT as CSV.
+# netlist with the corner's extracted parasitics). The top's routed netlist takes the partition's view of the same
+# mode from VIEW_PARTITION. Rows go to VIEW_OUT as CSV.
 set level $::env(VIEW_LEVEL)
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -11,6 +11,11 @@ set source $::env(VIEW_SOURCE)
 set folder [file normalize $::env(VIEW_FOLDER)]
 set out [file normalize $::env(VIEW_OUT)]
 puts "view timing: $level $source, $mode mode at the $corner corner"
+
+# Views of a mode: the functional ones keep the plain names
+proc view_name {level mode corner} {
+    expr {$mode eq "func" ? "${level}_$corner.lib" : "${level}_${mode}_$corner.lib"}
+}
 
 proc fail {message} {
     puts "view timing: FAIL $message"
@@ -53,7 +58,7 @@ if {![llength $names]} {
 
 if {$source eq "liberty"} {
     # The view alone, in a shell that wires each port straight to the instance
-    read_liberty [need $folder/${level}_$corner.lib]
+    read_liberty [need $folder/[view_name $level $mode $corner]]
     set shell [file rootname $out].shell.v
     set stream [open $shell w]
     puts $stream "module ${level}_shell ([join $names {, }]);"
@@ -73,7 +78,7 @@ if {$source eq "liberty"} {
         read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib]
     }
     if {$level eq "msf_top"} {
-        read_liberty [need $::env(VIEW_PARTITION)/msf_group_$corner.lib]
+        read_liberty [need $::env(VIEW_PARTITION)/[view_name msf_group $mode $corner]]
     }
     read_verilog $netlist
     link_design $level
@@ -89,10 +94,33 @@ if {$source eq "liberty"} {
     fail "VIEW_SOURCE must be liberty or routed, not $source"
 }
 
-# Constraints of the mode, read from the hand-off folder as the chip team will, timed as after the tree
-cd $folder
-set ::clock_tree_built 1
-read_sdc [need constraints/${level}_$mode.sdc]
+# Constraints of the mode and corner, read from the hand-off folder as the chip team will, timed as after the tree.
+# They must stand alone, so the session must not hold the sign-off command's procedures before or after.
+proc standalone {when} {
+    foreach name {at_mean_arrival mean_clock_arrival} {
+        if {[info procs $name] ne "" || [info procs ::$name] ne ""} {
+            fail "$name is defined $when reading the constraints, which must stand alone"
+        }
+    }
+    if {[namespace exists ::clock_arrival]} {
+        fail "the namespace clock_arrival exists $when reading the constraints, which must stand alone"
+    }
+}
+set sdc [need $folder/constraints/${level}_${mode}_$corner.sdc]
+set stream [open $sdc]
+set text [read $stream]
+close $stream
+if {$source eq "liberty"} {
+    # A view has no inner pins, and its figures count from its clock pin, so the reference is left out
+    regsub -all -- {\s-reference_pin \[get_pins \{[^\}]+\}\]} $text "" text
+    set sdc [file rootname $out].sdc
+    set stream [open $sdc w]
+    puts -nonewline $stream $text
+    close $stream
+}
+standalone before
+read_sdc $sdc
+standalone after
 set_propagated_clock [all_clocks]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]

@@ -1,0 +1,128 @@
+# Hand-off constraints with a named port reference
+
+# One level, mode and corner a session, in the timer that sign-off uses, on the level's hand-off folder SDC_FOLDER
+# (final netlist and sign-off's parasitics), with the partition's view and LEF from SDC_PARTITION. Writes SDC_OUT.
+set level $::env(SDC_LEVEL)
+set mode $::env(SDC_MODE)
+set corner $::env(SDC_CORNER)
+set folder [file normalize $::env(SDC_FOLDER)]
+set out [file normalize $::env(SDC_OUT)]
+set script scripts/handoff_sdc.tcl
+set started [clock seconds]
+puts "handoff sdc: $level, $mode mode at the $corner corner"
+
+proc fail {message} {
+    puts "handoff sdc: FAIL $message"
+    exit 1
+}
+
+proc need {path} {
+    if {![file exists $path]} {
+        fail "missing $path"
+    }
+    return $path
+}
+
+# Libraries and LEF masters of the corner, the partition by its functional view as sign-off times the top
+set views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+lassign [dict get $views $corner] cells sram_corner
+read_liberty [need $::env(PLATFORM_DIR)/lib/$cells.lib]
+read_lef [need $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+read_lef [need $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef]
+set srams [dict get {
+    msf_group {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+    msf_top {RM_IHPSG13_1P_512x32_c2_bm_bist}
+} $level]
+foreach sram $srams {
+    read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib]
+    read_lef [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef]
+}
+if {$level eq "msf_top"} {
+    read_liberty [need $::env(SDC_PARTITION)/msf_group_$corner.lib]
+    read_lef [need $::env(SDC_PARTITION)/msf_group.lef]
+}
+
+# Routed level with the corner's parasitics
+read_verilog [need $folder/$level.v]
+link_design $level
+set spef [glob -nocomplain $folder/*${corner}*.spef]
+if {[llength $spef] != 1} {
+    fail "no single $corner parasitics file in $folder, found [llength $spef]"
+}
+read_spef [lindex $spef 0]
+
+# Read the project's constraints as after the tree, so that the port budgets take their reference register
+set project_sdc constraints/${level}_$mode.sdc
+set ::clock_tree_built 1
+read_sdc [need $project_sdc]
+
+# Find the reference pin in the constraints as the timer holds them
+close [file tempfile written .sdc]
+write_sdc $written
+set stream [open $written]
+set text [read $stream]
+close $stream
+file delete $written
+set delays [llength [regexp -all -inline -line {^set_(?:input|output)_delay } $text]]
+set pins [lsort -unique [lmap {match pin} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {set pin}]]
+set referenced [llength [regexp -all -inline -line {^set_(?:input|output)_delay .*-reference_pin } $text]]
+if {[llength $pins] != 1 || $referenced != $delays} {
+    fail "expected one reference pin on all $delays port delays, found [llength $pins] pins on $referenced delays"
+}
+set reference [lindex $pins 0]
+set pin [get_pins $reference]
+set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+puts [format "handoff sdc: reference %s, clock arrival %.4f ns" $reference $arrival]
+
+# Inline the project's own files and drop the sign-off helper, which the chip team does not have
+proc flatten {path} {
+    set stream [open [need $path]]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    set result {}
+    foreach line $lines {
+        if {![regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
+            lappend result $line
+        } elseif {[file pathtype $sourced] eq "relative"} {
+            lappend result {*}[flatten $sourced]
+        } else {
+            set stream [open [need $sourced]]
+            set helper [read $stream]
+            close $stream
+            if {![regexp {\nproc at_mean_arrival } $helper]} {
+                fail "$path sources $sourced, which is outside the project and is not the sign-off helper"
+            }
+            puts "handoff sdc: $path sources the sign-off helper, left out"
+        }
+    }
+    return $result
+}
+set body [join [flatten $project_sdc] "\n"]
+
+# Name the reference where the project's constraints ask for it
+set named "\[list -clock \\1 -reference_pin \[get_pins {[string map {\\ \\\\ & \\&} $reference]}\]\]"
+set count [regsub -all {\[at_mean_arrival\s+(\w+)\]} $body $named body]
+if {!$count} {
+    fail "$project_sdc and its files never call at_mean_arrival"
+}
+foreach word {at_mean_arrival mean_clock_arrival clock_arrival} {
+    if {[string first $word $body] >= 0} {
+        fail "$word is still called in the hand-off copy of $project_sdc"
+    }
+}
+
+# Write the copy with its origin in the first lines
+set stream [open $out w]
+puts $stream "# $level constraints, $mode mode, $corner corner"
+puts $stream "# Generated by $script from $project_sdc and the files that it sources."
+puts $stream "# Port budgets count from the clock pin of the register nearest the mean clock arrival of the"
+puts $stream [format "# routed level at this corner, %s (%.3f ns with sign-off's parasitics)." $reference $arrival]
+puts $stream ""
+puts $stream $body
+close $stream
+puts "handoff sdc: [file tail $out] written with the port reference $reference in [expr {[clock seconds] - $started}] s"
+exit 0
