@@ -48,13 +48,32 @@ flow_stage = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Timing views and LEF of a level from a saved stage, one session a corner, from
 # constraints without port drivers, each corner with its own parasitics from
 # flow/view_parasitics.tcl; the copy keeps the stage's number, so the stock flow
-# reads its parasitics from a routed stage
+# reads its parasitics from a routed stage. The test modes' constraints are
+# written by flow/view_constraints.tcl, and their views are moved to test_views/
+# as LEVEL_MODE_CORNER.lib. The functional views are written last, under the
+# stock flow's names.
 # $(1) work folder, $(2) level, $(3) flow variant, $(4) saved stage such as 6_final, $(5) name of the copy such as
-# 6_views, $(6) further variables of the level's flow
+# 6_views, $(6) further variables of the level's flow, $(7) further variables of the test modes' sessions, in which
+# $$mode stands for the mode
 define level_abstract
 	cp $(call results,$(1),$(2),$(3))/$(4).odb $(call results,$(1),$(2),$(3))/$(5).odb
 	sed '/set_driving_cell/d' $(call results,$(1),$(2),$(3))/$(4).sdc >$(call results,$(1),$(2),$(3))/$(5).sdc
 	$(call flow_script,$(1),$(2),$(3),flow/view_parasitics.tcl,$(5)_parasitics,VIEW_SOURCE=$(5) $(6))
+	rm -rf $(call results,$(1),$(2),$(3))/test_views
+	mkdir -p $(call results,$(1),$(2),$(3))/test_views
+	for mode in capture shift; do \
+		$(call flow_script,$(1),$(2),$(3),flow/view_constraints.tcl,$(5)_$$mode,VIEW_SOURCE=$(5) VIEW_MODE=$$mode $(6) $(7)) \
+			|| exit 1; \
+		sed -i '/set_driving_cell/d' $(call results,$(1),$(2),$(3))/$(5)_$$mode.sdc; \
+		ln -sf $(5).odb $(call results,$(1),$(2),$(3))/$(5)_$$mode.odb; \
+		for corner in slow typ fast; do \
+			ln -sf $(5)_$$corner.spef $(call results,$(1),$(2),$(3))/$(5)_$$mode.spef; \
+			$(call flow_stage,$(1),$(2),FLOW_VARIANT=$(3) do-generate_abstract ABSTRACT_SOURCE=$(5)_$$mode CORNERS=$$corner $(6) $(7)) \
+				|| exit 1; \
+			mv $(call results,$(1),$(2),$(3))/$(2)_$$corner.lib $(call results,$(1),$(2),$(3))/test_views/$(2)_$${mode}_$$corner.lib \
+				|| exit 1; \
+		done; \
+	done
 	for corner in slow typ fast; do \
 		cp $(call results,$(1),$(2),$(3))/$(5)_$$corner.spef $(call results,$(1),$(2),$(3))/$(5).spef || exit 1; \
 		$(call flow_stage,$(1),$(2),FLOW_VARIANT=$(3) do-generate_abstract ABSTRACT_SOURCE=$(5) CORNERS=$$corner $(6)) \
