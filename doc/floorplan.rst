@@ -180,7 +180,10 @@ The keep-out for the process and temperature monitor is the 300 x 300 um square
 on the south edge centred 500 um east of the midline, x = 1,479.44 to
 1,779.44 um. It has a placement blockage, routing obstructions on Metal1 to
 TopMetal1, and no rows, so that only the TopMetal2 grid crosses it. The south
-partitions start 30 um above it.
+partitions start 30 um above it. Its position is set once, in
+``flow/msf_top/keepout.mk``, for the floorplan scripts, the LEF writer and the
+checks; ``make keepout-top`` checks the routed top's database for anything in
+it but the TopMetal2 supply.
 
 Pins
 ~~~~
@@ -231,11 +234,16 @@ centre channel (1,155 and 1,444 um), the horizontal runs on TopMetal2 between
 the grid's straps (563 um for each branch net and 278 to 283 um for each
 repeater's run), each reached from its buffers by a via stack and a short
 Metal5 jog. Drawn before global routing, they took away the global router's
-last way out of the top's congestion. The router's own per-net layer setting
-keeps every other net on Metal2 to TopMetal1 and the horizontal runs on
-TopMetal2. It does not hold the two vertical runs: in its first pass it rips
-them up where other nets short their via stacks, and routes them again on
-Metal2 to Metal5, and reports both nets as off their layers (run record r22).
+last way out of the top's congestion. Once drawn they are made special nets, so
+that the detailed router leaves them in place, and the router's own per-net
+layer setting keeps every other net on Metal2 to TopMetal1. The stage on the
+routes draws them again as ordinary wires for each extraction and makes them
+special around each of its detailed routes. Without that the router had ripped
+up the two vertical runs in its first pass and routed them again on Metal2 to
+Metal5 (run record r21; r22 kept them by chance, run record r23). ``make
+trunk-layers`` measures each trunk on the routed database and wants 95% of its
+length on TopMetal1 and TopMetal2: in run record r26 they lay 98.4%
+(``clk_centre``) to 99.9% there, the rest being via stacks and jogs.
 The four root-to-tap paths share those two nets, so their delay is common to
 all four taps.
 
@@ -253,8 +261,8 @@ extractor, cut resistance and capacitance spread by corner), until the lags lie
 in the window. The same stage then reads the port budgets again against the
 clock as routed and repairs slew, load and hold in every mode. The
 partitions' own tree delay comes from their timing view of each corner, looked
-up at that corner's slew at the clock pin. The band lags 0.234 ns slow and
-0.108 ns fast, the strip 0.212 ns and 0.119 ns (run record r22).
+up at that corner's slew at the clock pin. The band lags 0.268 ns slow and
+0.111 ns fast, the strip 0.238 ns and 0.128 ns (run record r26).
 
 Inside the partition the tree starts at the north clock pin, balanced with no
 skew on purpose. Each SRAM's clock pin hangs off the tree net that leads the

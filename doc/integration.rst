@@ -14,48 +14,94 @@ Views
 ``build/handoff/msf_top`` and ``build/handoff/msf_group``. It needs the outputs
 of ``make signoff`` (the extracted parasitics, the tap reports and the flat
 timing summary) and stops, naming the target to run, if one is missing. None of
-the views is kept in the repository.
+the views is kept in the repository, and none of them names a file of the
+machine that built it or needs the sign-off command.
 
-=============================  ===========================================================
-file                           contents
-=============================  ===========================================================
-``LEVEL.gds``                  the layout, with the SRAMs' and, for the top, the
-                               partitions' layouts merged
-``LEVEL.lef``                  abstract: size, pins, and obstructions over every routing
-                               layer that the level uses
-``LEVEL_slow.lib``,            timing views at 1.08 V and 125 C, 1.20 V and 25 C, and
-``LEVEL_typ.lib``,             1.32 V and -40 C, each written in a session of its own from
-``LEVEL_fast.lib``             the functional constraints without port drivers, on
-                               parasitics extracted for that corner
-``LEVEL.v``, ``LEVEL.pg.v``    the final netlist with scan chains and antenna diodes,
-                               without and with supply pins
-``slow_1p08V_125C.spef``,      the parasitics of the routed level at each corner, from
-``typ_1p20V_25C.spef``,        sign-off's extraction, which match ``LEVEL.v``
+======================================  ===========================================================
+file                                    contents
+======================================  ===========================================================
+``LEVEL.gds``                           the layout, with the SRAMs' and, for the top, the
+                                        partitions' layouts merged
+``LEVEL.lef``                           abstract: size, pins, and obstructions over every routing
+                                        layer that the level uses; at the top, the monitor site
+                                        is left open (see Monitor site)
+``LEVEL_slow.lib``,                     functional timing views at 1.08 V and 125 C, 1.20 V and
+``LEVEL_typ.lib``,                      25 C, and 1.32 V and -40 C, each written in a session of
+``LEVEL_fast.lib``                      its own from the functional constraints without port
+                                        drivers, on parasitics extracted for that corner
+``LEVEL_capture_CORNER.lib``,           the same views in scan capture and scan shift mode, for
+``LEVEL_shift_CORNER.lib``              each of the three corners (see Test-mode views)
+``LEVEL.v``, ``LEVEL.pg.v``             the final netlist with scan chains and antenna diodes,
+                                        without and with supply pins
+``slow_1p08V_125C.spef``,               the parasitics of the routed level at each corner, from
+``typ_1p20V_25C.spef``,                 sign-off's extraction, which match ``LEVEL.v``
 ``fast_1p32V_m40C.spef``
-``constraints/``               the SDC of each mode (``LEVEL_func.sdc``,
-                               ``LEVEL_capture.sdc``, ``LEVEL_shift.sdc``) and the files
-                               that they source
-``msf_group_budgets.txt``      the partition's port budgets as a table, generated from its
-                               SDC by ``scripts/port_budgets.py``
-``htree.tcl``                  the script that builds the top's H-tree
-``6_taps_slow.csv``,           the four tap arrivals and the band and strip lags of the
-``6_taps_fast.csv``            routed top
-``flat_timing.csv``            flat timing of both levels, both corners, every mode
-=============================  ===========================================================
+``constraints/LEVEL_MODE_CORNER.sdc``   one SDC for each mode (``func``, ``capture``, ``shift``)
+                                        and corner (``slow``, ``typ``, ``fast``), nine a level,
+                                        each complete in itself (see Constraints)
+``msf_group_budgets.txt``               the partition's port budgets as a table, generated from its
+                                        SDC by ``scripts/port_budgets.py``
+``htree.tcl``                           the script that builds the top's H-tree
+``6_taps_slow.csv``,                    the four tap arrivals and the band and strip lags of the
+``6_taps_fast.csv``                     routed top
+``flat_timing.csv``                     flat timing of both levels, both corners, every mode
+======================================  ===========================================================
 
-The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which sets
-each port budget from the register nearest the mean clock arrival (see Clock
-below). Your flow needs that file, or a procedure of the same name that returns
-``-clock clk -reference_pin PIN`` for that register.
+Constraints
+~~~~~~~~~~~
 
-Before the views are copied out, ``make handoff`` reads them back. Each LEF must
-hold exactly the routed DEF's pins, on the same layers and rectangles, its size
-and an obstruction on every layer that the routes use. Each Liberty view is
-timed with the level's own SDC beside the routed block at the same corner on
-sign-off's parasitics, and the two must agree within 0.05 ns on every port's
-clock-to-output and input setup and hold. Only the functional mode is compared,
-because the views are written in that mode and hold no scan paths. Run record
-r22 gives the figures.
+Each SDC is the project's constraints of that mode with the files that they
+source written in, and with every port delay's ``-reference_pin`` written out:
+the clock pin of the register whose arrival the port budgets count from (see
+Clock). That register is found on the routed level at each corner, with
+sign-off's parasitics of that corner, and is not the same at every corner, so
+read each corner's SDC with that corner's SPEF and Liberty. The register is the
+same in every mode of a corner. The first lines of each file name it and give
+its clock arrival. Read back in the timer that sign-off uses, with nothing of
+the sign-off command loaded, the SDC gives every port path the slack that
+sign-off reported within 0.01 ns (see Read-back).
+
+Test-mode views
+~~~~~~~~~~~~~~~
+
+The capture and shift views are written from the capture and shift
+constraints, each corner in a session of its own. Both hold ``test_mode`` at 1
+by case analysis and time ``rst_n``, ``scan_in`` and ``scan_out`` against
+``clk`` with the budgets below; the capture views also time ``scan_en``, which
+the shift views hold at 1. The functional ports are in them too, timed at the
+test clock. Their library and cell
+names are those of the functional view, so load one mode's views in a session.
+The top's test-mode views are written with the partitions' views of the same
+mode, so that the top's scan enable and reset reach the partitions' registers
+as on the chip.
+
+Read-back
+~~~~~~~~~
+
+Before the views are copied out, ``make handoff`` reads them back:
+
+- each LEF must hold exactly the routed DEF's pins, on the same layers and
+  rectangles, its size and an obstruction over the routed metal of every layer
+  that the routes use; at the top it must leave the monitor site open below
+  TopMetal2, obstruct on TopMetal2 exactly the supply straps that cross it, and
+  still cover all routed metal round it;
+- each Liberty view, in each of the three modes, is timed with the hand-off SDC
+  of its mode and corner beside the routed block on sign-off's parasitics, and
+  the two must agree within 0.05 ns on every port's clock-to-output and input
+  setup and hold;
+- every port path is timed under the hand-off SDC in the timer that sign-off
+  uses, and each endpoint's slack must be sign-off's within 0.01 ns;
+- no file may hold an absolute path of the build machine.
+
+Each check is also run on a bad input and seen to fail: a LEF pin moved by
+2 um, a LEF with no TopMetal1 obstruction, a monitor site covered on Metal3, an
+opening 20 um wider than the site, straps left unobstructed, a view with one
+port's arcs half as long again, an SDC naming a register 0.02 ns from the
+reference, an SDC that loads the sign-off command's procedures, and a view
+folder with absolute paths.
+Run record r26 gives the figures: the views within 0.012 ns of their routed
+blocks in every mode and corner, and the port slacks within 0.0001 ns of
+sign-off's.
 
 Outline, pins and layers
 ------------------------
@@ -68,27 +114,44 @@ level with their partitions, and the AHB slave, ``rst_n``, ``scan_en``,
 clock pin ``clk`` is at the middle of the north edge.
 
 The block routes signals on Metal1 to TopMetal1 and uses TopMetal2 only for its
-power grid and the horizontal runs of its clock tree. The LEF obstructs every
-routing layer over the whole block. Do not route chip signals over it.
+power grid and the horizontal runs of its clock tree; the tree's two vertical
+runs lie on TopMetal1 in the centre channel. The LEF obstructs every routing
+layer over the whole block but the monitor site. Do not route chip signals
+over it.
 
 The supply pins are the ends of the TopMetal2 straps, 4.0 um wide at a 50 um
 pitch, on the west and east edges: ``VDD`` at y = 40.78 + 50 k um and ``VSS`` at
 y = 15.78 + 50 k um, 72 of each on each edge. Feed every strap end from the
 chip's grid. The static IR drop budget is 3% per rail, of which the top's own
 grid holds 1% and each partition 2%. Sign-off measured 0.35% at the top and
-0.10% inside a partition (run record r22), with the straps fed at these
+0.10% inside a partition (run record r26), with the straps fed at these
 points.
 
-Monitor keep-out
-----------------
+Monitor site
+------------
 
 The block leaves the 300 x 300 um square on its south edge from x = 1,479.44 to
-1,779.44 um empty for the chip's process and temperature monitor. It has no
-cells, no rows and no signal or clock routes, and only the top's TopMetal2
-supply straps cross it. The LEF shows it obstructed like the rest of the block,
-so cut it out of the obstruction by hand if the monitor is to be placed there.
-The monitor may use any layer up to TopMetal1 inside the square and must leave
-the TopMetal2 straps in place.
+1,779.44 um and y = 0 to 300 um empty for the chip's process and temperature
+monitor. It has no cells, no rows and no signal or clock routes, and only the
+top's TopMetal2 supply straps cross it. The square is set once in the flow
+(``flow/msf_top/keepout.mk``), and the floorplan, the LEF writer and the checks
+all take it from there.
+
+The top's LEF shows the square as free: no obstruction inside it on Metal1 to
+TopMetal1 or on the vias up to TopVia2, and no pin. On TopMetal2 it obstructs
+only the twelve supply straps that cross the square from west to east, each
+4.0 um wide: ``VSS`` centred at y = 15.78, 65.78, 115.78, 165.78, 215.78 and
+265.78 um, and ``VDD`` at y = 40.78, 90.78, 140.78, 190.78, 240.78 and
+290.78 um. Inside the square the straps have no vias down to TopMetal1. Round
+the square everything is obstructed as before. Place the monitor from the LEF
+as delivered: it may use any layer up to TopMetal1 inside the square, may
+take its supply from the straps through its own TopVia2 vias, and must leave
+the straps in place.
+
+``make keepout-top`` checks the routed top's database for cells, rows and
+routed wires inside the square other than the TopMetal2 supply, and fails on a
+copy with a Metal3 signal wire drawn into it (``make check-keepout-fails``).
+In run record r26 it found nothing in the square but the twelve straps.
 
 Clock
 -----
@@ -101,21 +164,34 @@ Drive the pin from a buffer no stronger than ``sg13g2_buf_8``.
 Every port budget counts from one reference, the same in the top's sign-off,
 in the flat run and in these views: the register of the top's own logic (not a
 partition's) whose clock arrival, midway between early and late, lies nearest
-the mean arrival at all of the top's rising-edge registers. In the hand-off SDC,
-``at_mean_arrival clk`` finds that register. Its arrival and the insertion delay
-to the latest register are:
+the mean arrival at all of the top's rising-edge registers. The hand-off SDC of
+each corner names that register's clock pin as the ``-reference_pin`` of every
+port delay:
+
+======  ==============================================  ===============
+corner  reference register (clock pin ``CLK``)          clock arrival
+======  ==============================================  ===============
+slow    ``u_regs.g_counter[28].value[3]$_DFFE_PP0P_``   2.689 ns
+typ     ``u_regs.g_counter[29].value[21]$_DFFE_PP0P_``  1.692 ns
+fast    ``u_ingress9.stage[92]$_DFF_P_``                1.135 ns
+======  ==============================================  ===============
+
+Several registers lie within a picosecond of the mean, so the one named may
+differ from corner to corner; your flow should take the name from the SDC of
+the corner that it times rather than choose its own. The insertion delay to the
+latest register and the skew are:
 
 ==================================  ============  ============
 figure                              slow, 1.08 V  fast, 1.32 V
 ==================================  ============  ============
-reference arrival (port budgets)    2.649 ns      1.129 ns
-latest register (insertion delay)   2.990 ns      1.296 ns
-skew over every register            0.659 ns      0.353 ns
+reference arrival (port budgets)    2.689 ns      1.136 ns
+latest register (insertion delay)   3.039 ns      1.306 ns
+skew over every register            0.700 ns      0.360 ns
 ==================================  ============  ============
 
-The figures are those of the flat run of record r22, which times both levels
-with their final netlists and sign-off's parasitics. The top's own sign-off
-found the same reference arrival (2.649 and 1.128 ns). An input budget is the
+The figures are those of the flat run of record r26, which times both levels
+with their final netlists and sign-off's parasitics; the arrivals in the first
+table are the top's own, from the same parasitics. An input budget is the
 latest arrival at the pin after the reference register's clock edge, and an
 output budget the time that the chip's path needs after the pin before its
 capturing register, counted the same way:
@@ -168,8 +244,9 @@ These figures rest on models rather than on a layout that the block owns:
 
 - every path into or out of an SRAM, and the SRAMs' clock pins, on the SRAMs'
   Liberty models as the kit ships them;
-- the top's own sign-off, which times each partition by its timing view; the
-  flat run, which times both levels' netlists together, is the check of it;
+- the top's own sign-off, which times each partition by its functional timing
+  view, in the test modes too; the flat run, which times both levels' netlists
+  together in every mode, is the check of it;
 - the IR drop and current density, on sign-off's static analysis with the
   SRAMs' supply pins as loads, and with the straps fed at their ends;
 - the keep-out's contents, which are the chip's.

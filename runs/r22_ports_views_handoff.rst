@@ -179,3 +179,9 @@ the placed DEF.
 Not checked: density at either level, and the kit's extra rules at the top and
 in the release runs; the views in capture and shift mode, which hold no scan
 paths and whose read-back is timed but not judged.
+
+Correction (run record r23): the section on the H-tree's vertical runs took
+r21's figures for r22's. Measured on a rebuild of r22's top (the same sign-off
+slack to the last digit), both runs lie on TopMetal1: ``clk_trunk`` 1,154.6 of
+1,158.8 um and ``clk_centre`` 1,448.5 of 1,472.6 um. The router had kept them
+there by chance.

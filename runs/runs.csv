@@ -60,3 +60,8 @@ r22-x22h,working tree on 498aacf (committed in a639f56 and 0edb23a),msf_top,sign
 r22-ci,b302a98,both levels,CI on a clean checkout (pass; 27 min),,,,,0,,
 r22,b302a98,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 1 h 49 min),0.475,,0.009,,0,,
 r22-release,b302a98,both levels,signoff run --release on the r22 clone (SIGNOFF PASS at both levels),0.475,,0.009,,0,,
+r23-trial,c73a9fc working tree,msf_top,trunks as special nets on r22's global route; signoff slack/clocks/electrical (pass),0.523,,0.003,,,,
+r23-before,b302a98,msf_top,r22's top rebuilt for the trunk and tap figures; signoff slack/clocks/electrical (pass),0.475,,0.009,,,,
+r26-ci,590d4ca,both levels,CI on a clean checkout (pass; 11 min; flow at 4 cores),,,,,0,,
+r26,590d4ca,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 43 min),0.523,,0.003,,0,,
+r26-release,590d4ca,both levels,signoff run --release on the r26 clone (SIGNOFF PASS at both levels),0.523,,0.003,,0,,

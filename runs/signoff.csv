@@ -17,16 +17,16 @@ msf_group,wire_length_um,3.00096e+06
 msf_top,bench_cycles,3038
 msf_top,bench_egress_throughput_pct,100
 msf_top,bench_first_word_latency_max,35
-msf_top,cell_area_um2,520695
+msf_top,cell_area_um2,520631
 msf_top,core_area_um2,8.16219e+06
 msf_top,die_area_um2,8.2141e+06
 msf_top,excepted_endpoints,16
 msf_top,exceptions,7
-msf_top,hold_slack_ns,0.009154
+msf_top,hold_slack_ns,0.003455
 msf_top,max_delays_ns,8
 msf_top,period_ns,8
-msf_top,power_mw,181.377
-msf_top,setup_slack_ns,0.474562
+msf_top,power_mw,181.361
+msf_top,setup_slack_ns,0.522531
 msf_top,synth_cells,11987
 msf_top,timed_endpoints,49461
-msf_top,wire_length_um,2.36422e+06
+msf_top,wire_length_um,2.36418e+06
