@@ -73,6 +73,23 @@ Sign-off lines::
     SIGNOFF PASS msf_group: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
     SIGNOFF PASS msf_top: 31 passed; not applicable: frozen, rebuilt, faults              (--release)
 
+Excerpts of the recorded sign-off reports (worst items)::
+
+    msf_group slack   hold/capture/fast_1p32V_m40C 0.0905 ns, scan_en to rst_q$_DFF_PN0_/SCE
+    msf_group slack   setup/func/slow_1p08V_125C 0.093154 ns, u_buffer.u_bank1.u_macro/A_DOUT[63]
+                      to u_buffer.gen_capture[1].capture[63]$_DFF_P_/D
+    msf_group clocks  port_skew/func/slow_1p08V_125C/clk 0.1214 ns (at most 0.5)
+    msf_group ir      drop/VDD 0.097083 % (at most 2); drop/VSS 0.080667 %
+    msf_group drc     ran 862 KLayout rules, 0 violations
+    msf_top   slack   hold/capture/fast_1p32V_m40C 0.003455 ns, scan_en to
+                      u_reset_sync.release_stage[0]$_DFF_PN0_/SCE
+    msf_top   slack   hold/func/fast_1p32V_m40C 0.012852 ns, u_lookup.g_copy[0].din_q[24]$_DFF_P_/Q
+                      to u_lookup.u_table0.u_macro/A_DIN[24]
+    msf_top   clocks  port_skew/func/slow_1p08V_125C/clk 0.075496 ns (at most 0.5)
+    msf_top   ir      drop/VDD 0.345 % (at most 1); drop/VSS 0.35175 %
+    msf_top   drc     ran 590 KLayout rules, 0 violations
+    msf_top   routing 0 of 22071 signal nets open; antenna: 0 nets break a rule
+
 The own checks of that run: floorplan, clock tree, hold area and current
 density of both levels, the SRAM leads, the taps and lags, the trunk layers,
 the monitor keep-out on the routed top, flat timing in three modes at two
