@@ -65,3 +65,4 @@ r23-before,b302a98,msf_top,r22's top rebuilt for the trunk and tap figures; sign
 r26-ci,590d4ca,both levels,CI on a clean checkout (pass; 11 min; flow at 4 cores),,,,,0,,
 r26,590d4ca,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 43 min),0.523,,0.003,,0,,
 r26-release,590d4ca,both levels,signoff run --release on the r26 clone (SIGNOFF PASS at both levels),0.523,,0.003,,0,,
+r26-ci-docs,1ca0d8b,both levels,CI on a clean checkout after the release records (pass; 11 min; flow at 8 cores),,,,,0,,
