@@ -117,6 +117,7 @@ offset           name                  access  reset    function
 0x000            ``CONTROL``           RW      0        bit 0 ``ENABLE``: switch cells
 0x004            ``STATUS``            RO      0        bit 0 ``LOCKED``: the cell timer is locked
 0x008            ``QUEUE_LIMIT``       RW      48       bits 7:0, cells an output may hold, 1 to 128
+0x00C            ``TABLE_ERROR``       RW      0        table check record (release 1.2), below
 0x100 + 4 *i*    ``HDROP[i]``          RW      0        header drops of ingress link *i*, *i* = 0..15
 0x140 + 4 *k*    ``CDROP[k]``          RW      0        contention drops of egress link *k*, *k* = 0..15
 0x800 + 4 *n*    ``TABLE[n]``          RW      none     connection table entry *n*, *n* = 0..511
@@ -124,7 +125,8 @@ offset           name                  access  reset    function
 
 A write to ``QUEUE_LIMIT`` of 0 or of more than 128 is ignored. Bits not listed
 read as zero and ignore writes, except in ``TABLE``, where all 32 bits are
-stored.
+stored (from release 1.2, bit 30 as the port generates it). In release 1.1,
+0x00C is unused: it reads as zero and ignores writes.
 
 Drop counters
 ~~~~~~~~~~~~~
@@ -134,6 +136,31 @@ cell (header) or dropped copy (contention). A counter stops at 0xFFFFFFFF. A
 write of any value clears it. When a count arrives in the cycle in which the
 clear is written, the counter reads 1 afterwards, so no drop is lost. A read
 returns the value before any count that arrives in the read's own cycle.
+
+Table check record
+~~~~~~~~~~~~~~~~~~
+
+``TABLE_ERROR`` (release 1.2) records the first table entry that a lookup found
+in error (``doc/spec.rst``, Table check) since ``ERROR`` was last cleared.
+
+=======  ==========  ============================================================
+bits     field       meaning
+=======  ==========  ============================================================
+0        ``ERROR``   sticky: a lookup found an entry in error while ``ENABLE``
+                     was set
+1        ``COPY``    table copy of the recorded error: 0 for links 0 to 7, 1 for
+                     links 8 to 15
+24:16    ``ENTRY``   entry number of the recorded error
+=======  ==========  ============================================================
+
+A write of any value clears ``ERROR``. ``COPY`` and ``ENTRY`` are loaded with
+each error recorded while ``ERROR`` is clear or being cleared, and hold
+otherwise; they read zero after reset and keep the last record after a clear,
+so they mean something only while ``ERROR`` is set. An error is recorded at the
+end of tp = 11, the cycle in which the cell's header drop is signalled. When it
+meets a write to ``TABLE_ERROR`` at that edge, ``ERROR`` stays set and ``COPY``
+and ``ENTRY`` hold the new error, so that no error is lost. A read returns the
+value before any error recorded at the read's own edge.
 
 Connection table
 ~~~~~~~~~~~~~~~~
@@ -145,6 +172,14 @@ sees a write that reached the SRAMs in an earlier cycle, and the entry as it was
 otherwise. The table is not cleared by reset: after power-up it holds any value,
 so software writes every entry it uses, and clears the ``valid`` bit of the
 others, before it sets ``ENABLE``.
+
+From release 1.2 the port writes bit 30 of each entry as its check bit
+(``doc/spec.rst``, Cell and table formats), so an entry written through
+``TABLE`` always passes its check and a table filled as before never sets
+``TABLE_ERROR.ERROR``. A read shows the check bit: software that compares a
+read-back entry with the value it wrote compares bits 31 and 29:0. An entry in
+error stays so, through resets too, until software writes it again; the write
+goes to both copies with a fresh check bit.
 
 Where requests meet
 -------------------
@@ -162,4 +197,20 @@ counter at 0xFFFFFFFF                           stays there
 queue limit lowered below an occupancy          nothing is removed; copies are refused until it drains
 two lanes of equal priority, one output         the least recently admitted lane ranks first
 cell freed and admission in one cell time       a cell freed before pp = 28 is on hand; later, either
+lookup of an entry in error (release 1.2)       cell to no output; one header drop of its link; recorded
+error and ``TABLE_ERROR`` write at one edge     ``ERROR`` stays set; ``COPY``, ``ENTRY`` hold the new error
+two lanes in error in one cell time             both cells dropped and counted; the lower link is recorded
+errors in later cell times while ``ERROR`` set  cells dropped and counted; the first record is kept
+error on an entry whose ``valid`` is clear      one header drop (not two); the error is recorded
+error and a wrong HEC in one cell               one header drop; the error is recorded
+error while ``ENABLE`` is clear                 nothing counted, nothing recorded
+``ENABLE`` written at the end of tp = 10        the value during tp = 10 decides, for drop and record alike
+``TABLE`` read of an entry in error             the stored word, as it is; nothing recorded
+``TABLE`` write of an entry in error            both copies rewritten with a fresh check; error gone
+``rst_n`` alone                                 ``TABLE_ERROR`` cleared to 0, an error of the cell time
+                                                in flight is lost; table and its errors kept
+table path's reset alone (write cut by reset)   the write reaches both copies with its check bit, or
+                                                neither
+scan shift and capture (``test_mode`` high)     the record's registers are scan flops; their contents
+                                                after test are undefined until ``rst_n``
 ==============================================  =========================================================

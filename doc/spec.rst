@@ -56,9 +56,16 @@ bits     field       meaning
 =======  ==========  ===============================================
 15:0     ``map``     output bitmap, bit *k* for output *k*
 17:16    ``prio``    priority, 3 is highest
-30:18                reserved, stored and read back, otherwise unused
+29:18                reserved, stored and read back, otherwise unused
+30       ``check``   check bit (release 1.2; reserved before)
 31       ``valid``   entry is valid
 =======  ==========  ===============================================
+
+From release 1.2 the table port generates ``check`` on every write, so that
+the 32 stored bits of an entry hold an even number of ones: ``check`` is the
+exclusive OR of bits 31 and 29:0 of the written value, and bit 30 of the
+written value is not stored. A read returns the stored bits, ``check``
+included. In release 1.1 bit 30 is a reserved bit, stored as written.
 
 Normal operation
 ----------------
@@ -102,10 +109,45 @@ held in the capture register in tp = *s* + 3. Slot 7 is therefore held at tp =
 
 At the end of tp = 10 the band tag registers load, for every lane, the valid
 flag, the map bits and the priority. A lane's tag is valid when its cell started,
-``ENABLE`` is set, the HEC is correct, the entry's ``valid`` bit is set and its
-``map`` is not zero. A started cell that fails any of the last three counts one
-header drop of its link. The tag registers hold from tp = 11 to tp = 10 of the
-next cell time.
+``ENABLE`` is set, the HEC is correct, the entry's ``valid`` bit is set, its
+``map`` is not zero and (from release 1.2) the entry passes its check. A started
+cell that fails any of the last four counts one header drop of its link. The tag
+registers hold from tp = 11 to tp = 10 of the next cell time.
+
+Table check (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An upset in a table SRAM must not send a cell to outputs that nobody
+connected. Each lookup checks the entry it reads: an entry whose 32 bits hold
+an odd number of ones is *in error*, which catches a single-bit error in any
+stored bit of either copy, ``check`` included. The check is made on the capture
+register while it holds the entry (tp = *s* + 3 for slot *s*), because the
+SRAM's read takes most of the cycle before the capture. The holding registers
+and, for slot 7, the tag registers take its result in the same cycle, so the tag
+still loads at the end of tp = 10, slot 7 included, and latency and throughput
+are unchanged. The capture register now holds all 32 bits of both copies.
+
+An entry in error counts as not valid: the lane's tag is not valid, the cell
+goes to no output, and, while ``ENABLE`` is set, it counts one header drop of
+its link at tp = 11, as the other header failures do. A cell that fails for
+several reasons at once counts one drop.
+
+The error is recorded in the register ``TABLE_ERROR`` (``doc/interface.rst``)
+at the end of tp = 11 of the cell time of the lookup, the cycle in which the
+header drop is signalled, when ``ENABLE`` was set during tp = 10, as for the
+drop: the sticky flag
+``ERROR`` is set, and, if it was clear, ``COPY`` and ``ENTRY`` take the table
+copy and the entry number of the lookup in error. When several lookups of one
+cell time are in error, the lowest link number is recorded (copy 0 before copy
+1, and within a copy the lowest slot). A write of any value to
+``TABLE_ERROR`` clears ``ERROR``; an error recorded at the edge of the write is
+kept, with its copy and entry, as a count in a counter's clear cycle is.
+
+Only lookups are checked. A ``TABLE`` read returns the stored word as it is and
+records nothing, and a ``TABLE`` write stores a fresh ``check`` in both copies,
+which repairs an entry in error. Lookups while ``ENABLE`` is clear are checked
+(their cells go nowhere in any case) but record nothing, because software may
+still be filling the table, whose other entries hold any value after power-up.
 
 Band
 ~~~~
@@ -318,10 +360,12 @@ state                           after reset
 ==============================  =================================================
 cells in flight, queues         lost; buffer empty, free map full
 drop counters                   0
+``TABLE_ERROR``                 0; a lookup in error not yet recorded is lost
 ``CONTROL``, ``QUEUE_LIMIT``    reset values (``ENABLE`` = 0, limit 48)
 cell timer                      unlocked
 recency order                   lane 0 least recent
-connection table                kept, with the exception below
+connection table                kept, with the exception below; an entry in
+                                error stays in error until it is written
 ==============================  =================================================
 
 The table path (AHB capture, the request to the lookup, and every SRAM input) has
