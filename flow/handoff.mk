@@ -139,7 +139,7 @@ top-views:
 TOP_TEST_PARTITION = PARTITION=$(dir $(TOP_PARTITION))test_views/msf_group_$$mode
 
 $(TOP_RESULTS)/msf_top.lef:
-	$(call level_abstract,$(TOP),msf_top,base,6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS),$(TOP_TEST_PARTITION))
+	$(call level_abstract,$(TOP),msf_top,$(TOP_VARIANT),6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS),$(TOP_TEST_PARTITION))
 	python3 scripts/open_monitor_site.py --lef $@ --def $(TOP_RESULTS)/6_final.def --keepout "$(MONITOR_KEEPOUT)" \
 		--output $@ || { rm -f $@; exit 1; }
 

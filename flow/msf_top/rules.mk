@@ -3,9 +3,12 @@
 # Partition views that the top is built against, the routed hand-off by default
 TOP_PARTITION ?= $(call results,$(GROUP),msf_group,eco)/msf_group
 TOP_PARTITION_GDS ?= $(call results,$(GROUP),msf_group,eco)/6_final.gds
-TOP_RESULTS = $(call results,$(TOP),msf_top)
-TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/base
-TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/base
+# The routed top that the checks below read: base, release 1.1's flow, or eco, its ECO (flow/eco.mk)
+TOP_VARIANT ?= base
+TOP_BASE = $(call results,$(TOP),msf_top)
+TOP_RESULTS = $(call results,$(TOP),msf_top,$(TOP_VARIANT))
+TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/$(TOP_VARIANT)
+TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/$(TOP_VARIANT)
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # Run stages of the stock flow on the top against the partition views
@@ -16,7 +19,7 @@ top_stage = $(call flow_stage,$(TOP),msf_top,PARTITION=$(TOP_PARTITION) PARTITIO
 top_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/msf_top/config.mk WORK_HOME=$(TOP) \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(NUM_CORES) \
-	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) \
+	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) FLOW_VARIANT=$(TOP_VARIANT) \
 	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
 
 TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/keepout.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
@@ -28,11 +31,11 @@ TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch
 .PHONY: top-place top-cts top-grt top-route top-final ci-top early-top tap-report tap-report-fails flat-timing flat-timing-fails \
 	hold-area-top current-top trunk-layers check-trunk-layers-fails
 
-top-place: $(TOP_RESULTS)/3_place.odb
-top-cts: $(TOP_RESULTS)/4_cts.odb
-top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-place: $(TOP_BASE)/3_place.odb
+top-cts: $(TOP_BASE)/4_cts.odb
+top-grt: $(TOP_BASE)/5_1_grt.odb
+top-route: $(TOP_BASE)/5_route.odb
+top-final: $(TOP_BASE)/6_final.gds
 
 # Checksums of the partition's views, renewed only when they change. The top follows the views by this file rather
 # than by the views themselves, whose own rule would rebuild the partition's hand-off from here.
@@ -45,31 +48,31 @@ $(TOP)/partition_views.sum: FORCE
 FORCE:
 
 # Floorplan and placement, with the floorplan check
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN) $(TOP)/partition_views.sum
-	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+$(TOP_BASE)/3_place.odb: $(TOP_BASE)/1_2_yosys.v $(TOP_FLOORPLAN) $(TOP)/partition_views.sum
+	rm -f $(TOP_BASE)/2_1_floorplan.odb
 	$(call top_stage,place)
-	rm -f $(TOP_RESULTS)/3_place.odb.def
+	rm -f $(TOP_BASE)/3_place.odb.def
 	$(call top_stage,3_place.odb.def)
-	python3 scripts/check_floorplan.py --level msf_top --def $(TOP_RESULTS)/3_place.odb.def \
+	python3 scripts/check_floorplan.py --level msf_top --def $(TOP_BASE)/3_place.odb.def \
 		--config flow/msf_top/config.mk --lef $(TOP_PARTITION).lef
 
 # H-tree, the trees of the top's own branches and repair with the constraints read again
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CLOCK)
+$(TOP_BASE)/4_cts.odb: $(TOP_BASE)/3_place.odb $(TOP_CLOCK)
 	$(call top_stage,do-cts)
 
 # Antenna cells at the partition boundary, global route and repair
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/msf_top/antennas.tcl flow/msf_top/pre_grt.tcl flow/msf_top/post_grt.tcl flow/corner_rc.tcl \
+$(TOP_BASE)/5_1_grt.odb: $(TOP_BASE)/4_cts.odb flow/msf_top/antennas.tcl flow/msf_top/pre_grt.tcl flow/msf_top/post_grt.tcl flow/corner_rc.tcl \
 	flow/corner_scale.tcl
 	$(call top_stage,do-grt)
 
 # Detailed route, the branch delays again on the routes, and fill cells
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/msf_top/route_branches.tcl flow/msf_top/branch_delay.tcl \
+$(TOP_BASE)/5_route.odb: $(TOP_BASE)/5_1_grt.odb flow/msf_top/route_branches.tcl flow/msf_top/branch_delay.tcl \
 	flow/extract.tcl flow/via_resistance.tcl flow/corner_rc.tcl flow/corner_scale.tcl constraints/msf_top_ports.sdc \
 	flow/msf_top/trunk_routes.tcl tools/trunk_layers.tcl
 	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, the final report and the GDS with the partitions' and the SRAMs' GDS merged
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_BASE)/6_final.gds: $(TOP_BASE)/5_route.odb
 	$(call top_stage,do-finish)
 	$(call top_stage,do-gds)
 
@@ -87,7 +90,7 @@ tap-report:
 
 # The tap check must fail on a report of the tree whose first tap arrives 0.15 ns late, and pass on the report
 # itself, with the lag window opened so that only the spread is judged
-tap-report-fails: $(TOP_RESULTS)/4_cts.odb
+tap-report-fails: $(TOP_BASE)/4_cts.odb
 	python3 tests/cases/late_tap.py $(TOP_REPORTS)/4_taps.csv 0.15 $(BUILD)/late_tap.csv
 	python3 scripts/check_taps.py --lag-min -1 --lag-max 1 $(TOP_REPORTS)/4_taps.csv
 	! python3 scripts/check_taps.py --lag-min -1 --lag-max 1 $(BUILD)/late_tap.csv
@@ -142,12 +145,12 @@ current-top:
 		$(SIGNOFF_OUT)/msf_top/ir/*.current.csv
 
 # Early sign-off of the placed top: constraints and taps before routing
-early-top: $(TOP_RESULTS)/3_place.odb
-	signoff run signoff/msf_top.toml --early $(TOP_RESULTS)/3_place.odb.def --out $(SIGNOFF_OUT)/msf_top.early
+early-top: $(TOP_BASE)/3_place.odb
+	signoff run signoff/msf_top.toml --early $(TOP_BASE)/3_place.odb.def --out $(SIGNOFF_OUT)/msf_top.early
 
 # CI: the top's flow at full size through detailed routing to its GDS, then sign-off's checks of the constraints,
 # macros, supplies, routes and slack, which fail on what signoff/pending does not list
-ci-top: $(TOP_RESULTS)/6_final.gds
+ci-top: $(TOP_BASE)/6_final.gds
 	signoff run signoff/msf_top.toml --only sdc,constrained,macros,grid,routing,slack --out $(SIGNOFF_OUT)/msf_top.ci
 
 # The H-tree's trunks on their planned layers in the routed top's database, at least 95% of each net's length
