@@ -36,6 +36,7 @@
   "bench": {
     "top": "msf_tb",
     "files": [
+      "build/eco/src/tb/msf_upset_pkg.sv",
       "build/eco/src/tb/msf_tb.sv"
     ],
     "inc": [

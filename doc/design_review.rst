@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: ordinary operation, limits, errors and mode
-changes, and the budgets. A second review of the plan added cases S1 to S4. Each
+changes, and the budgets. A second review of the plan added cases S1 to S4.
+Release 1.2's table check was reviewed the same way, against the requirements,
+its specification and its ECO plan (run record r27): cases E1 and E2 are that
+review's, and E3 to E6 were found while the ECO was built and timed. Each
 row gives the failing case, its severity, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument (see
 ``design.json``).
@@ -150,3 +153,53 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        0.66 ns slow and hold-buffer area 1.36% (partition) and 1.20% (top),
        run record r22.
      - skew, hold-buffer and flat timing scripts (clock tree stage)
+   * - E1
+     - A ``rst_n`` pulse that spans one rising edge during a ``TABLE`` read of
+       an entry in error: the table path's reset clears the table stages but not
+       the read-done register of copy 0, so the read's capture is taken for a
+       lookup and the entry is recorded in ``TABLE_ERROR`` without any lookup,
+       against "a TABLE read records nothing".
+     - medium
+     - A lookup in error counts only while the cell timer is locked, which no
+       reset leaves set (``hit`` takes ``locked``, an AND3 in the ECO).
+     - bench ``parity`` (one-edge reset during a table read); equivalence of the
+       ECO'd netlist (r28)
+   * - E2
+     - The ECO plan's table of edits and its clock paragraph no longer matched
+       the script, which copies whole clock branches (21 buffers, not 11 leaves).
+     - low
+     - The plan (r27) now states the branches, the 339 cells of the change and
+       the bound of the goal.
+     - r27; ``cells_added`` goal at sign-off (r28)
+   * - E3
+     - A check of the SRAM's output before the capture register: the SRAM's
+       read takes 6.79 ns of the 8 ns at the slow corner, and after routing the
+       check missed setup by 1.8 to 4.4 ns.
+     - high
+     - The check is made on the capture register in the next cycle; slot 7's
+       path to the tag registers had 4.3 ns of slack, and the record moved to
+       tp = 11.
+     - slack at sign-off (r28); bench ``parity``
+   * - E4
+     - Release 1.1 kept only 19 of copy 1's 32 capture bits, since nothing read
+       its reserved bits 18 to 30, so an upset in them could not be seen.
+     - high
+     - The ECO adds those 13 capture registers on copy 1's capture clock.
+     - bench ``parity`` (reserved bit of copy 1); equivalence (r28)
+   * - E5
+     - Every clock leaf near the new registers held its fanout limit of eight;
+       a first attempt hung them on far leaves, with clock slews of 1.8 ns and
+       port skew of 1.35 ns.
+     - medium
+     - New registers hang on copies of their nearest leaf's branch, from the
+       lowest net with room.
+     - clocks and electrical at sign-off (r28)
+   * - E6
+     - The capture-mode hold of ``scan_en`` into the reset synchronizer's first
+       stage, +0.003 ns in release 1.1, fell to -0.010 ns once the new branches
+       loaded the south strip's tree; the flow's repair leaves ``scan_en``
+       constant in capture mode and never saw it.
+     - medium
+     - The ECO's hold repair times ``scan_en`` and ``rst_n`` in capture mode
+       from the mean clock arrival, as sign-off does, with 0.03 ns in hand.
+     - slack at sign-off (r28)

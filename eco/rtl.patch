@@ -1,6 +1,6 @@
 diff -ru a/rtl/msf_lookup.sv b/rtl/msf_lookup.sv
 --- a/rtl/msf_lookup.sv	2026-12-22 19:46:57.568364515 +0000
-+++ b/rtl/msf_lookup.sv	2026-12-22 21:07:00.973609605 +0000
++++ b/rtl/msf_lookup.sv	2026-12-22 21:42:43.095227383 +0000
 @@ -32,7 +32,13 @@
    input  logic [CONN_BITS-1:0]                tab_index,
    input  logic [31:0]                         tab_wdata,
@@ -90,7 +90,7 @@ diff -ru a/rtl/msf_lookup.sv b/rtl/msf_lookup.sv
      end
  
      assign sram_men[m] = men_q;
-@@ -191,12 +225,51 @@
+@@ -191,12 +225,53 @@
  
      assign capture[m] = capture_q;
  
@@ -106,8 +106,10 @@ diff -ru a/rtl/msf_lookup.sv b/rtl/msf_lookup.sv
 +      captured_lookup <= lookup_done;
 +    end
 +
-+    // First lookup in error of the cell time, from the lowest slot, cleared once reported
-+    assign hit = captured_lookup & capture_error[m];
++    // First lookup in error of the cell time, from the lowest slot, cleared once reported.
++    // Lookups run only with the timer locked: a table read cut by a reset of one
++    // edge leaves read_done set with its table stage cleared, and must not count.
++    assign hit = captured_lookup & capture_error[m] & locked;
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -143,7 +145,7 @@ diff -ru a/rtl/msf_lookup.sv b/rtl/msf_lookup.sv
    msf_sram_512x32 u_table0 (
      .clk  (clk),
      .men  (sram_men[0]),
-@@ -237,7 +310,7 @@
+@@ -237,7 +312,7 @@
        for (int m = 0; m < COPIES; m++) begin
          map_q[m] <= capture[m][LINKS-1:0];
          prio_q[m] <= capture[m][LINKS+PRIO_BITS-1:LINKS];

@@ -18,8 +18,8 @@ The patched RTL (``eco/rtl.patch``) changes three modules and no port.
 - ``msf_lookup``: the write data registers of both copies take bit 30 as the
   XOR of bits 31 and 29:0 of the port's write data. Each copy checks its capture
   register (XOR of its 32 bits) and gates the entry's ``valid`` bit with the
-  result, ahead of the holding registers and of slot 7's tag. A lookup in error
-  sets ``found_q``, and the first one of a cell time loads ``found_entry_q`` with
+  result, ahead of the holding registers and of slot 7's tag. A lookup in error,
+  while the cell timer is locked, sets ``found_q``, and the first one of a cell time loads ``found_entry_q`` with
   the entry's address, carried two cycles (``addr_d``, ``captured_addr``)
   from the address register to the capture. ``report_phase`` (tp = 11) shows the
   result and clears ``found_q``.
@@ -65,17 +65,19 @@ multiplexers toward the registers
 ``TABLE_ERROR`` decode, flag, copy, entry,     44      near the AHB port; 12 registers, 11 read data
 ``enable_tag``, read data ORs                          D pins reconnected
 tie cells for the registers without reset      69      one beside each, as synthesis gives them
-clock leaf buffers                             11      below
+clock branch buffers                           21      below
 =============================================  ======  ==============================================
 
-Registers take the names that synthesis of the patched RTL gives them, so that
+The netlist change is 339 cells. Registers take the names that synthesis of the
+patched RTL gives them, so that
 the equivalence checks pair them. Each new cell is put at the mean place of the
 pins on its data nets and legalized with every placed cell locked; fill cells
 are taken out first and put back in the sites left free. Clocks: every leaf of
 the tree near the new registers holds its fanout limit of eight, so the 84 new
-registers hang on 11 new leaf buffers, each a copy of the nearest leaf buffer
-whose parent net has room, driven from that parent, so that it sits at the
-leaves' depth. Resets come from the nearest net of the same reset tree with
+registers, in groups of up to eight within 100 um, hang on new branches: each
+copies the branch of the nearest leaf from the lowest net above it that has
+room, one to three buffers of the same cells beside the originals, with the new
+leaf among its group, so that the registers sit at the leaves' depth. Resets come from the nearest net of the same reset tree with
 room. Scan: each new register is stitched in just ahead of the chain successor
 of the nearest register on its clock tree, and the chains are walked again from
 ``scan_in`` to their last register to write the new chain report.
@@ -95,10 +97,9 @@ The figure in the goals
 
 The configuration ``signoff/msf_top_eco.toml`` keeps ``cells_moved``,
 ``cells_removed`` and ``cells_resized`` at 0. ``cells_added`` is bounded by the
-netlist change plus its repair, derived before the run: 329 cells of the change
-(table above), and at most 1.5 repair cells for each pin that the change adds to
-a net or drives. That is about 1.5 x 340 = 510 repair cells: a buffer or two on
-each of the 11 nets that cross the die from the lookup to the registers (about
-3.3 mm, one repeater each 300 um), fanout splits on the 32 capture outputs and
-the address nets that gained loads, and a hold cell on each new register's data
-or scan input. The bound is 840.
+netlist change plus its repair: 339 cells of the change (table above), and for
+the repair a repeater each 300 um on the 11 nets that cross the die from the
+lookup to the registers (about 3.3 mm, so 11 x 12 = 132), a fanout split on each
+of the 40 nets that gained loads past eight (the capture outputs, the address
+and table-stage nets), and a hold cell on the data or scan input of each of the
+84 new registers: 256 in all. The goal is therefore at most 595 cells added.

@@ -35,6 +35,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+[[goal]]
+figure = "cells_added"
+max = 595
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -44,7 +48,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # The table SRAM with the bench's upset model, the same in the RTL and the netlists
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["build/eco/src/tb/msf_upset_pkg.sv", "build/eco/src/tb/msf_sram_upset.sv"]
+model = ["build/eco/src/tb/msf_upset_pkg.sv", "build/eco/src/tb/msf_table_sram.sv"]
 
 [[mode]]
 name = "func"

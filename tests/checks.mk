@@ -5,7 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: test model-test bench-group bench-top function-group function-top
 
 # The test command of the README
-test: model-test function-group function-top
+test: model-test function-group function-top model-test-eco function-eco
 
 model-test:
 	python3 model/msf_model.py --selftest

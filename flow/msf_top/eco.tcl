@@ -226,6 +226,7 @@ foreach copy {0 1} {
 set phase_tag [::eco_net_of {u_lookup.phase_tag$_DFF_PP0_} Q]
 set lookup_clock [::eco_net_of {u_lookup.phase_tag$_DFF_PP0_} CLK]
 set lookup_reset [::eco_net_of {u_lookup.phase_tag$_DFF_PP0_} RESET_B]
+set locked [::eco_net_of {u_lookup.locked$_DFF_PP0_} Q]
 set report_phase [::eco_register {u_lookup.report_phase$_DFF_PP0_} $lookup_clock $phase_tag $lookup_reset]
 set found {}
 set found_entry {}
@@ -273,7 +274,7 @@ foreach copy {0 1} {
     }
     set clock [::eco_net_of "$prefix.read_done\$_DFF_P_" CLK]
     set captured_lookup [::eco_register "$prefix.captured_lookup\$_DFF_P_" $clock $lookup_done ""]
-    set hit [::eco_gate sg13g2_and2_1 eco_hit$copy [list A $captured_lookup B $capture_error]]
+    set hit [::eco_gate sg13g2_and3_1 eco_hit$copy [list A $captured_lookup B $capture_error C $locked]]
 
     # First lookup in error of the cell time, cleared once reported at tp = 11
     set found_net [odb::dbNet_create $block [::eco_name eco_found$copy]]
@@ -831,13 +832,16 @@ repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_
     -skip_vt_swap -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing {*}$::eco_hold_repair
 
-# Hold in the test modes as the stage on the routes repairs it: the reset input from the mean clock arrival in
-# capture mode, then the shift paths, whose new links join registers on different branches of the tree
+# Hold in the test modes: capture mode times the reset input and the scan enable from the mean clock arrival,
+# as sign-off does, then shift mode the shift paths, whose new links join registers on different branches of the
+# tree. The stage on the routes left the scan enable constant in capture mode, and sign-off read its path into the
+# reset synchronizer's first stage, in the south strip whose clock the new branches load, at -0.010 ns.
 set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {rst_n scan_en}]
 repair_timing {*}$::eco_hold_repair
 set_case_analysis 1 [get_ports scan_en]
 repair_timing {*}$::eco_hold_repair
