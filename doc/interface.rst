@@ -83,7 +83,8 @@ transfers only. It samples an address phase at a rising edge where ``ahb_hsel``,
 ``ahb_htrans[1]`` (NONSEQ or SEQ) and ``ahb_hready`` are high. Every transfer has
 at least one wait state: ``ahb_hreadyout`` is low in the first data-phase cycle
 and rises when the transfer completes. Register reads and writes complete in the
-second data-phase cycle. Table accesses wait for a free table slot and the SRAM
+second data-phase cycle. A register write acts, and a register read samples, at
+the rising edge that ends the first data-phase cycle. Table accesses wait for a free table slot and the SRAM
 read, and complete within 40 cycles. ``ahb_hrdata`` is valid in the cycle in
 which ``ahb_hreadyout`` is high for a read, and zero otherwise.
 

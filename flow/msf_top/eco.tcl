@@ -821,9 +821,25 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Slew and load on the nets that the change made or loaded, the rest held. Sign-off's slow corner read 10% more
+# slew than this extraction on the long nets from the lookup to the registers (1.10 ns at a 1 ns limit, with the
+# flow's margin of 10%), so these nets are repaired with 25% in hand.
+set held_nets {}
+set now [::eco_signatures]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $now $name] && [dict exists $before $name] && [dict get $now $name] eq [dict get $before $name]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_design -slew_margin 25 -cap_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 # The ECO repairs hold to 0.03 ns on its own extraction, where the stage on the routes aims at 0.01 ns: with
 # 0.01 ns, sign-off read the reset synchronizer's scan enable 0.017 ns lower than this extraction, at -0.014 ns.
 set ::eco_hold_repair [list -hold -hold_margin 0.03 -hold_missed_only -skip_cell_moves -skip_placing_again \
