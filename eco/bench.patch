@@ -75,7 +75,7 @@ index 0000000..0db03cc
 +
 +endmodule
 diff --git a/tb/msf_tb.sv b/tb/msf_tb.sv
-index de84015..a96d96e 100644
+index de84015..78eed0e 100644
 --- a/tb/msf_tb.sv
 +++ b/tb/msf_tb.sv
 @@ -1,5 +1,6 @@
@@ -377,7 +377,7 @@ index de84015..a96d96e 100644
  
        // Links of both copies route the entry alike
        bring_up();
-@@ -2016,6 +2125,421 @@ module msf_tb;
+@@ -2016,6 +2125,487 @@ module msf_tb;
      check_conservation();
    endtask
  
@@ -576,10 +576,70 @@ index de84015..a96d96e 100644
 +    end
 +  endtask
 +
++  // Cut a TABLE read of an entry in error with rst_n low over one edge of its data phase, then
++  // repair the entry and switch cells on it. The port registers the table request at the end of
++  // the first data-phase cycle, so edge 2 is the one at which the table path takes it. Each pass
++  // first times an uncut read: with the cell timer unlocked every slot is free, so the read takes
++  // no wait and its length is the same every time.
++  task automatic table_read_reset(int n, int lane, int other, int offset, inout int latency);
++    int start;
++    int request;
++    int length;
++    logic [11:0] addr;
++    addr = ADDR_TABLE + 12'(4 * n);
++
++    // Unlock the cell timer, then put the entry in error
++    assert_reset(0.2);
++    tick();
++    ticks(3);
++    release_reset();
++    ticks(8);
++    upset(0, n, 2 + offset);
++
++    // Time an uncut read
++    ahb_wait_all();
++    request = ahb_push(0, 0, addr, 0, 3'd2, CHECK_VALUE, stored(0, n));
++    ahb_wait(request);
++    length = cycle - request_accept_tick[request];
++    if (latency < 0) latency = length;
++    if (length != latency) fail($sformatf("TABLE read with every slot free took %0d edges, earlier %0d", length, latency));
++    if (offset >= latency) fail($sformatf("edge %0d is past the end of a %0d-edge TABLE read", offset, latency));
++
++    // The address phase is taken two edges after the push. rst_n falls just before edge
++    // offset of the data phase and rises at the falling edge after it.
++    request = ahb_push(0, 0, addr, 0, 3'd2, CHECK_NONE, 0);
++    start = cycle;
++    ticks(1 + offset);
++    assert_reset(0.45);
++    release_reset();
++    tick();
++    if (request_accept_tick[request] != start + 2)
++      fail($sformatf("TABLE read taken at cycle %0d, not %0d", request_accept_tick[request], start + 2));
++    if (!request_cut[request] || cycle != request_accept_tick[request] + offset)
++      fail($sformatf("TABLE read was not in flight at edge %0d of its data phase", offset));
++    ticks(8);
++
++    // Repair, switch, and read the record just after the first tp = 11
++    repair(n);
++    bring_up();
++    start_traffic(TRAFFIC_DIRECTED, 100, 4);
++    directed[other] = n;
++    aimed_access(0, ADDR_TABLE_ERROR, 0, lane, n, 12, request);
++    $display("rst_n low over edge %0d of a %0d-edge TABLE read of entry %0d in error: TABLE_ERROR %h at tp = 12",
++             offset, latency, n, request_rdata[request]);
++    if (request_rdata[request] !== 32'h0)
++      fail($sformatf("TABLE read cut at edge %0d recorded %h", offset, request_rdata[request]));
++    wait_seen(started_cell[lane], "repaired entry after the reset");
++    wait_seen(started_cell[other], "repaired entry after the reset");
++    check_counters();
++    drain(20);
++  endtask
++
 +  task automatic run_parity();
 +    int special [8];
 +    int id;
 +    int request;
++    int latency;
 +    logic [31:0] value;
 +    logic [15:0] map;
 +
@@ -794,12 +854,18 @@ index de84015..a96d96e 100644
 +    drain(80);
 +    check_counters();
 +    check_conservation();
++
++    $display("rst_n over one edge of a TABLE read of an entry in error");
++    table_write(CONN_SPARE + 50, entry(16'h0C30, 1));
++    ahb_wait_all();
++    latency = -1;
++    for (int offset = 1; offset <= 5; offset++) table_read_reset(CONN_SPARE + 50, 3, 12, offset, latency);
 +  endtask
 +
    // Bench state, every variable set explicitly
    task automatic init_bench();
      errors = 0;
-@@ -2035,6 +2559,8 @@ module msf_tb;
+@@ -2035,6 +2625,8 @@ module msf_tb;
      boundary = 0;
      pool_n = 0;
      hec_error_pct = 0;
@@ -808,7 +874,7 @@ index de84015..a96d96e 100644
      noise_on = 0;
      shot_tick = -1;
      shot_mask = 16'h0;
-@@ -2069,7 +2595,16 @@ module msf_tb;
+@@ -2069,7 +2661,16 @@ module msf_tb;
      for (int n = 0; n < n_entries; n++) begin
        model_table[n] = 32'h0;
        model_known[n] = 0;
@@ -826,7 +892,7 @@ index de84015..a96d96e 100644
      for (int lane = 0; lane < n_links; lane++) begin
        drive_cell[lane] = 0;
        drive_word[lane] = WORDS;
-@@ -2080,6 +2615,7 @@ module msf_tb;
+@@ -2080,6 +2681,7 @@ module msf_tb;
      for (int i = 0; i < n_ring; i++) begin
        cell_lane[i] = 0;
        cell_arrival[i] = 0;
@@ -834,7 +900,7 @@ index de84015..a96d96e 100644
        for (int w = 0; w < n_words; w++) cell_words[i][w] = 16'h0;
      end
      model_reset();
-@@ -2169,6 +2705,7 @@ module msf_tb;
+@@ -2169,6 +2771,7 @@ module msf_tb;
        "r2": run_reuse();
        "r6": run_table_reset();
        "r7": run_ready_toggle();
