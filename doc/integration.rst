@@ -7,11 +7,50 @@ you receive, what the chip has to provide around the block and which figures
 rest on estimates. Ports and registers are in ``doc/interface.rst``, and the
 floorplan, power grid and clock tree in ``doc/floorplan.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the connection table's check (``doc/spec.rst``, Table check)
+as an ECO of release 1.1's routed top. For the chip nothing changes at the
+block's edge: the ports, the pins and their shapes and order, the outline, the
+monitor site, the power grid and every placed cell of release 1.1 are kept, and
+the partitions are release 1.1's. What changes inside:
+
+- 84 new registers in the top, all scan flops on the existing clock tree: the
+  record register ``TABLE_ERROR`` at 0x00C with ``enable_tag`` in the south
+  strip, and the lookup's check, address pipeline and first-error registers
+  and 13 capture bits of table copy 1 in the top band. They hang on 21 new
+  clock buffers that copy branches of the tree, and are stitched into chains 2
+  to 6 (table below).
+- ``TABLE`` reads return bit 30 as the check bit that the port writes. Software
+  that compares a read-back entry with what it wrote compares bits 31 and 29:0.
+- The top's timing moved a little (run record r29): the figures in the tables
+  below are release 1.2's.
+
+=====  ===========  ===========
+chain  release 1.1  release 1.2
+=====  ===========  ===========
+0      698          698
+1      697          697
+2      698          707
+3      697          738
+4      698          726
+5      698          702
+6      697          699
+7      699          699
+=====  ===========  ===========
+
+The lengths count the top's own registers on each chain; each chain also passes
+two partitions' chains, which are unchanged. ``make handoff`` writes release
+1.2's views to ``build/handoff_eco`` and release 1.1's to ``build/handoff``, and
+reads both back.
+
 Views
 -----
 
 ``make handoff`` writes the views of both levels from the routed layouts into
-``build/handoff/msf_top`` and ``build/handoff/msf_group``. It needs the outputs
+``build/handoff/msf_top`` and ``build/handoff/msf_group``, and those of release
+1.2, with the ECO'd top, into ``build/handoff_eco``. It needs the outputs
 of ``make signoff`` (the extracted parasitics, the tap reports and the flat
 timing summary) and stops, naming the target to run, if one is missing. None of
 the views is kept in the repository, and none of them names a file of the
@@ -99,9 +138,9 @@ opening 20 um wider than the site, straps left unobstructed, a view with one
 port's arcs half as long again, an SDC naming a register 0.02 ns from the
 reference, an SDC that loads the sign-off command's procedures, and a view
 folder with absolute paths.
-Run record r26 gives the figures: the views within 0.012 ns of their routed
-blocks in every mode and corner, and the port slacks within 0.0001 ns of
-sign-off's.
+Run record r29 gives release 1.2's figures, as r26 gave release 1.1's: the
+views within 0.012 ns of their routed blocks in every mode and corner, and the
+port slacks within 0.0001 ns of sign-off's.
 
 Outline, pins and layers
 ------------------------
@@ -123,8 +162,8 @@ The supply pins are the ends of the TopMetal2 straps, 4.0 um wide at a 50 um
 pitch, on the west and east edges: ``VDD`` at y = 40.78 + 50 k um and ``VSS`` at
 y = 15.78 + 50 k um, 72 of each on each edge. Feed every strap end from the
 chip's grid. The static IR drop budget is 3% per rail, of which the top's own
-grid holds 1% and each partition 2%. Sign-off measured 0.35% at the top and
-0.10% inside a partition (run record r26), with the straps fed at these
+grid holds 1% and each partition 2%. Sign-off measured 0.36% at the top and
+0.10% inside a partition (run record r29), with the straps fed at these
 points.
 
 Monitor site
@@ -151,7 +190,8 @@ the straps in place.
 ``make keepout-top`` checks the routed top's database for cells, rows and
 routed wires inside the square other than the TopMetal2 supply, and fails on a
 copy with a Metal3 signal wire drawn into it (``make check-keepout-fails``).
-In run record r26 it found nothing in the square but the twelve straps.
+In run records r26 and r29 it found nothing in the square but the twelve
+straps.
 
 Clock
 -----
@@ -171,9 +211,9 @@ port delay:
 ======  ==============================================  ===============
 corner  reference register (clock pin ``CLK``)          clock arrival
 ======  ==============================================  ===============
-slow    ``u_regs.g_counter[28].value[3]$_DFFE_PP0P_``   2.689 ns
-typ     ``u_regs.g_counter[29].value[21]$_DFFE_PP0P_``  1.692 ns
-fast    ``u_ingress9.stage[92]$_DFF_P_``                1.135 ns
+slow    ``u_regs.g_counter[28].value[8]$_DFFE_PP0P_``   2.714 ns
+typ     ``u_regs.g_counter[17].value[13]$_DFFE_PP0P_``  1.709 ns
+fast    ``u_band.band_data[149]$_DFF_P_``               1.148 ns
 ======  ==============================================  ===============
 
 Several registers lie within a picosecond of the mean, so the one named may
@@ -184,12 +224,13 @@ latest register and the skew are:
 ==================================  ============  ============
 figure                              slow, 1.08 V  fast, 1.32 V
 ==================================  ============  ============
-reference arrival (port budgets)    2.689 ns      1.136 ns
-latest register (insertion delay)   3.039 ns      1.306 ns
-skew over every register            0.700 ns      0.360 ns
+reference arrival (port budgets)    2.714 ns      1.148 ns
+latest register (insertion delay)   3.093 ns      1.334 ns
+skew over every register            0.747 ns      0.385 ns
 ==================================  ============  ============
 
-The figures are those of the flat run of record r26, which times both levels
+The figures are release 1.2's, from the flat run of record r29 (release 1.1's
+are in r26), which times both levels
 with their final netlists and sign-off's parasitics; the arrivals in the first
 table are the top's own, from the same parasitics. An input budget is the
 latest arrival at the pin after the reference register's clock edge, and an
@@ -243,7 +284,14 @@ Estimates
 These figures rest on models rather than on a layout that the block owns:
 
 - every path into or out of an SRAM, and the SRAMs' clock pins, on the SRAMs'
-  Liberty models as the kit ships them;
+  Liberty models as the kit ships them. The kit characterizes its SRAMs' fast
+  corner at 1.32 V and -55 C, and its cells' at 1.32 V and -40 C; it has no
+  SRAM view at -40 C. The flow and the fast-corner views, the flat run and
+  sign-off all read the SRAMs' 1.32 V, -55 C Liberty with the cells' 1.32 V,
+  -40 C Liberty: the flow, the views and the flat run take the kit's files, and
+  sign-off takes the 256x64 SRAM's from the flow's platform folder, whose copy
+  differs from the kit's only in the unit of one pin's capacitance limit. The
+  SRAMs' fast figures are therefore those of a colder die than the cells';
 - the top's own sign-off, which times each partition by its functional timing
   view, in the test modes too; the flat run, which times both levels' netlists
   together in every mode, is the check of it;
