@@ -166,9 +166,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        ECO'd netlist (r28)
    * - E2
      - The ECO plan's table of edits and its clock paragraph no longer matched
-       the script, which copies whole clock branches (21 buffers, not 11 leaves).
+       the script, which copies whole clock branches (26 buffers, not 11 leaves).
      - low
-     - The plan (r27) now states the branches, the 339 cells of the change and
+     - The plan (r27) now states the branches, the cells of the change and
        the bound of the goal.
      - r27; ``cells_added`` goal at sign-off (r28)
    * - E3

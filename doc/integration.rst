@@ -19,9 +19,9 @@ the partitions are release 1.1's. What changes inside:
 - 84 new registers in the top, all scan flops on the existing clock tree: the
   record register ``TABLE_ERROR`` at 0x00C with ``enable_tag`` in the south
   strip, and the lookup's check, address pipeline and first-error registers
-  and 13 capture bits of table copy 1 in the top band. They hang on 21 new
+  and 13 capture bits of table copy 1 in the top band. They hang on 26 new
   clock buffers that copy branches of the tree, and are stitched into chains 2
-  to 6 (table below).
+  to 6 (table below, from run record r29).
 - ``TABLE`` reads return bit 30 as the check bit that the port writes. Software
   that compares a read-back entry with what it wrote compares bits 31 and 29:0.
 - The top's timing moved a little (run record r29): the figures in the tables
@@ -33,10 +33,10 @@ chain  release 1.1  release 1.2
 0      698          698
 1      697          697
 2      698          707
-3      697          738
-4      698          726
-5      698          702
-6      697          699
+3      697          728
+4      698          725
+5      698          703
+6      697          709
 7      699          699
 =====  ===========  ===========
 

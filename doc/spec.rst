@@ -405,7 +405,7 @@ buffer                                       128 cells
 queue limit                                  1 to 128 cells an output
 concentrator outputs L                       4 to 8 (8)
 partition size                               about 18,300 cells after synthesis
-top's own logic                              about 11,900 cells after synthesis
+top's own logic                              about 11,900 cells after synthesis; 12,400 with the table check
 ===========================================  ====================================
 
 The planned sizes were 26,000 cells a partition and 20,000 for the top's own

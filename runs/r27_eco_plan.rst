@@ -65,10 +65,10 @@ multiplexers toward the registers
 ``TABLE_ERROR`` decode, flag, copy, entry,     44      near the AHB port; 12 registers, 11 read data
 ``enable_tag``, read data ORs                          D pins reconnected
 tie cells for the registers without reset      69      one beside each, as synthesis gives them
-clock branch buffers                           21      below
+clock branch buffers                           26      below
 =============================================  ======  ==============================================
 
-The netlist change is 339 cells. Registers take the names that synthesis of the
+The netlist change is 344 cells. Registers take the names that synthesis of the
 patched RTL gives them, so that
 the equivalence checks pair them. Each new cell is put at the mean place of the
 pins on its data nets and legalized with every placed cell locked; fill cells
@@ -97,9 +97,12 @@ The figure in the goals
 
 The configuration ``signoff/msf_top_eco.toml`` keeps ``cells_moved``,
 ``cells_removed`` and ``cells_resized`` at 0. ``cells_added`` is bounded by the
-netlist change plus its repair: 339 cells of the change (table above), and for
+netlist change plus its repair. When the goal was set, the change had 339 cells
+(21 clock buffers; the final placement needs 26, so 344), and for
 the repair a repeater each 300 um on the 11 nets that cross the die from the
 lookup to the registers (about 3.3 mm, so 11 x 12 = 132), a fanout split on each
 of the 40 nets that gained loads past eight (the capture outputs, the address
 and table-stage nets), and a hold cell on the data or scan input of each of the
-84 new registers: 256 in all. The goal is therefore at most 595 cells added.
+84 new registers: 256 in all. The goal was therefore set at 595 cells added,
+from 339 + 256; with the final 344 cells the same count gives 600. Sign-off
+counted 448 (r29).

@@ -34,7 +34,7 @@ Steps
    fanout limit of eight. Hung on the nearest leaves with room, up to 800 um
    away, the new registers failed sign-off's clock slew (1.157 ns at the typical
    corner, limit 0.15) and port skew (1.35 ns, limit 0.6). Copying the nearest
-   leaf's branch from the lowest net with room (one to three buffers, 21 in all)
+   leaf's branch from the lowest net with room (one to three buffers, 26 in all)
    cleared both. Two more causes of far leaves were found on the way: delay
    cells in the south strip's branch stopped the walk to the tree's root, and
    the record registers, placed at the mean of their pins, landed halfway
@@ -69,7 +69,7 @@ What the script reports
 
 From the final run's log (``build/msf_top/logs/.../eco/eco.log``)::
 
-    eco: 339 cells added by the netlist change  (318 placed, 21 clock buffers)
+    eco: cells added by the netlist change 344  (318 cells, 26 clock buffers)
     eco: cells added by repair 104
     eco: cells moved, fill aside 0
     eco: cells removed, fill aside 0

@@ -66,3 +66,6 @@ r26-ci,590d4ca,both levels,CI on a clean checkout (pass; 11 min; flow at 4 cores
 r26,590d4ca,both levels,make signoff on a clean checkout (SIGNOFF PASS at both levels; 43 min),0.523,,0.003,,0,,
 r26-release,590d4ca,both levels,signoff run --release on the r26 clone (SIGNOFF PASS at both levels),0.523,,0.003,,0,,
 r26-ci-docs,1ca0d8b,both levels,CI on a clean checkout after the release records (pass; 11 min; flow at 8 cores),,,,,0,,
+r28,0e39d07 working tree,msf_top ECO,table check ECO on release 1.1's routed top; signoff on msf_top_eco (SIGNOFF PASS; 31 checks) and make signoff-eco (pass),0.297,,0.031,,0,530277,22423
+r29,7d45ba8,both levels and the ECO,make signoff on a clean checkout (SIGNOFF PASS: partition; top release 1.1; top release 1.2 ECO; 77 min),0.297,,0.031,,0,530277,22423
+r29-ci,7d45ba8,both levels and the ECO,CI on a clean checkout (pass; 1122 s; flow at 4 cores beside r29),,,,,0,,
