@@ -91,10 +91,38 @@ synthesized and the ECO'd netlist from random starts (gatesim, 24 items), with
 the upset model of the table SRAMs in both; coverage (lines 100%, one branch,
 the drop counter's saturation, not reached); mutants.
 
+Sign-off excerpts
+-----------------
+
+From ``build/signoff/eco/msf_top/report.json`` of this run::
+
+    frozen   ports, pins, pin_order, outline, placement: 0 changes each
+             cells_added 448, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1375
+    goals    cells_added 448 (at most 595); cells_moved, cells_removed, cells_resized 0 (at most 0)
+             bench_egress_throughput_pct 100 (at least 99.5); bench_first_word_latency_max 35 (at most 36)
+    equiv    5665 of 5665 registers' next states proved equal to the synthesised netlist
+    rtl      5665 of 5665 registers' next states proved equal to the RTL
+    slack    setup/func/slow   0.35676 ns, u_lookup.g_copy[0].capture_q[23]$_DFF_P_/Q to u_ahb_port.ahb_hrdata[23]$_DFF_PP0_/D
+             hold/func/fast    0.030929 ns, u_lookup.g_copy[0].din_q[12]$_DFF_P_/Q to u_lookup.u_table0.u_macro/A_DIN[12]
+             hold/capture/fast 0.030929 ns, the same path
+             hold/shift/fast   0.030949 ns, u_band.band_data[28]$_DFF_P_/Q to u_band.map_q[185]$_DFF_P_/SCD
+    clocks   port_skew/capture/slow 0.23198 ns (at most 0.6), u_lookup.g_copy[1].found_entry_q[2]$_DFFE_PP_/CLK
+
+The worst setup of the clock group, +0.357 ns, is a new path: copy 0's
+capture register through the record's read OR into ``ahb_hrdata[23]``. The
+design's worst setup, +0.297 ns, is the reset's recovery into the band.
+
 Release bars
 ------------
 
-Filled in below from ``signoff run --release`` on the same clone.
+``make release`` on the same clone, after the run above, 23:44 to 00:28::
+
+    SIGNOFF PASS msf_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS msf_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS msf_top_eco: 32 passed; not applicable: rebuilt, faults
+
+Nothing was open: ``signoff/pending`` is empty.
+
 
 Unchecked
 ---------
