@@ -70,3 +70,4 @@ r28,0e39d07 working tree,msf_top ECO,table check ECO on release 1.1's routed top
 r29,7d45ba8,both levels and the ECO,make signoff on a clean checkout (SIGNOFF PASS: partition; top release 1.1; top release 1.2 ECO; 77 min),0.297,,0.031,,0,530277,22423
 r29-ci,7d45ba8,both levels and the ECO,CI on a clean checkout (pass; 1122 s; flow at 4 cores beside r29),,,,,0,,
 r29-release,7d45ba8,both levels and the ECO,signoff run --release on the r29 clone (SIGNOFF PASS: partition 30; top 31; ECO 32 checks),0.297,,0.031,,0,530277,22423
+r29-ci-docs,69481fc,both levels and the ECO,CI on a clean checkout after the release records (pass; 1130 s; 8 cores),,,,,0,,
