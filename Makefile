@@ -201,4 +201,3 @@ include tests/checks.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/monitor_site.mk
--include flow/eco.mk

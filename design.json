@@ -36,6 +36,7 @@
   "bench": {
     "top": "msf_tb",
     "files": [
+      "tb/msf_upset_pkg.sv",
       "tb/msf_tb.sv"
     ],
     "inc": [
@@ -54,7 +55,8 @@
       "+test=r1",
       "+test=r2",
       "+test=r6",
-      "+test=r7"
+      "+test=r7",
+      "+test=parity"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,6 +36,7 @@
       "rtl/msf_ahb_port.sv",
       "rtl/msf_regs.sv",
       "rtl/msf_top.sv",
+      "tb/msf_upset_pkg.sv",
       "tb/msf_tb.sv"
     ],
     "inc": [

@@ -32,7 +32,13 @@ module msf_lookup
   input  logic [CONN_BITS-1:0]                tab_index,
   input  logic [31:0]                         tab_wdata,
   output logic                                tab_ack,
-  output logic [31:0]                         tab_rdata
+  output logic [31:0]                         tab_rdata,
+
+  // Table check: lookups of this cell time found an entry in error, shown at
+  // tp = 11 with the copy and entry of the lowest link in error
+  output logic                                table_error,
+  output logic                                error_copy,
+  output logic [CONN_BITS-1:0]                error_entry
 );
 
   localparam int PHASE_BITS = 5;
@@ -40,6 +46,7 @@ module msf_lookup
   localparam int SLOTS = LINKS / COPIES;
   localparam int SLOT_BITS = 3;
   localparam int VALID_BIT = 31;
+  localparam int CHECK_BIT = 30;
   localparam int HOLD_PHASE = 3;
   localparam logic [PHASE_BITS-1:0] START_PHASE = 5'd0;
   localparam logic [PHASE_BITS-1:0] HEC_PHASE = 5'd1;
@@ -62,6 +69,14 @@ module msf_lookup
   logic [COPIES-1:0][31:0]           sram_dout;
   logic [COPIES-1:0][31:0]           capture;
   logic [SLOTS-2:0]                  hold_load;
+  logic                              write_check;
+  logic                              report_phase;
+  logic [COPIES-1:0]                 capture_error;
+  logic [COPIES-1:0]                 found;
+  logic [COPIES-1:0][CONN_BITS-1:0]  found_entry;
+
+  // Check bit of a table write: the stored entry holds an even number of ones
+  assign write_check = ^{tab_wdata[VALID_BIT], tab_wdata[CHECK_BIT-1:0]};
 
   // Cell timer, locked by the first cell mark that the input registers will hold
   assign locked_next = locked | (|(in_soc & in_valid));
@@ -80,6 +95,15 @@ module msf_lookup
       phase_start <= locked_next & (tp_next == START_PHASE);
       phase_hec <= locked_next & (tp_next == HEC_PHASE);
       phase_tag <= locked_next & (tp_next == TAG_PHASE);
+    end
+  end
+
+  // Errors of a cell time are reported at tp = 11, when the header drops go out
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_phase <= 1'b0;
+    end else begin
+      report_phase <= phase_tag;
     end
   end
 
@@ -128,6 +152,14 @@ module msf_lookup
     logic                            read_done;
     logic                            capture_clk;
     logic [31:0]                     capture_q;
+    logic                            table_read_done;
+    logic                            lookup_done;
+    logic                            captured_lookup;
+    logic [CONN_BITS-1:0]            addr_d;
+    logic [CONN_BITS-1:0]            captured_addr;
+    logic                            hit;
+    logic                            found_q;
+    logic [CONN_BITS-1:0]            found_entry_q;
 
     assign copy_conn = conn[SLOTS*m +: SLOTS];
     assign copy_valid = lookup_valid[SLOTS*m +: SLOTS];
@@ -136,8 +168,10 @@ module msf_lookup
 
     if (m == 0) begin : g_read_copy
       assign table_read = table_go & ~tab_write;
+      assign table_read_done = table_stage[1];
     end else begin : g_write_copy
       assign table_read = 1'b0;
+      assign table_read_done = 1'b0;
     end
 
     // Enables, cleared only by the table path's reset
@@ -164,7 +198,7 @@ module msf_lookup
     );
 
     always_ff @(posedge din_clk) begin
-      din_q <= tab_wdata;
+      din_q <= {tab_wdata[VALID_BIT], write_check, tab_wdata[CHECK_BIT-1:0]};
     end
 
     assign sram_men[m] = men_q;
@@ -191,11 +225,52 @@ module msf_lookup
 
     assign capture[m] = capture_q;
 
+    // Check the captured entry; the SRAM's read leaves no time for it before the capture
+    assign capture_error[m] = ^capture_q;
+
+    // A read that no table access issued is a lookup; follow its address to the capture
+    assign lookup_done = read_done & ~table_read_done;
+
+    always_ff @(posedge clk) begin
+      addr_d <= addr_q;
+      captured_addr <= addr_d;
+      captured_lookup <= lookup_done;
+    end
+
+    // First lookup in error of the cell time, from the lowest slot, cleared once reported.
+    // Lookups run only with the timer locked: a table read cut by a reset of one
+    // edge leaves read_done set with its table stage cleared, and must not count.
+    assign hit = captured_lookup & capture_error[m] & locked;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        found_q <= 1'b0;
+      end else if (report_phase) begin
+        found_q <= 1'b0;
+      end else if (hit) begin
+        found_q <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit & ~found_q) begin
+        found_entry_q <= captured_addr;
+      end
+    end
+
+    assign found[m] = found_q;
+    assign found_entry[m] = found_entry_q;
+
     // The last slot is held in the capture register at tp = 10
     assign entry_map[SLOTS*m+SLOTS-1] = capture_q[LINKS-1:0];
     assign entry_prio[SLOTS*m+SLOTS-1] = capture_q[LINKS+PRIO_BITS-1:LINKS];
-    assign entry_ok[SLOTS*m+SLOTS-1] = capture_q[VALID_BIT] & (|capture_q[LINKS-1:0]);
+    assign entry_ok[SLOTS*m+SLOTS-1] = capture_q[VALID_BIT] & ~capture_error[m] & (|capture_q[LINKS-1:0]);
   end
+
+  // Errors of the cell time at tp = 11: copy 0 holds the lower links
+  assign table_error = report_phase & (|found);
+  assign error_copy = ~found[0];
+  assign error_entry = found[0] ? found_entry[0] : found_entry[1];
 
   msf_sram_512x32 u_table0 (
     .clk  (clk),
@@ -237,7 +312,7 @@ module msf_lookup
       for (int m = 0; m < COPIES; m++) begin
         map_q[m] <= capture[m][LINKS-1:0];
         prio_q[m] <= capture[m][LINKS+PRIO_BITS-1:LINKS];
-        ok_q[m] <= capture[m][VALID_BIT] & (|capture[m][LINKS-1:0]);
+        ok_q[m] <= capture[m][VALID_BIT] & ~capture_error[m] & (|capture[m][LINKS-1:0]);
       end
     end
 

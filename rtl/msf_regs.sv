@@ -30,13 +30,19 @@ module msf_regs
 
   // Drop pulses
   input  logic [LINKS-1:0]      header_drop,
-  input  logic [LINKS-1:0]      contention_drop
+  input  logic [LINKS-1:0]      contention_drop,
+
+  // Table check, at tp = 11
+  input  logic                  table_error,
+  input  logic                  error_copy,
+  input  logic [CONN_BITS-1:0]  error_entry
 );
 
   localparam int COUNTERS = 2 * LINKS;
   localparam logic [9:0] CONTROL_ADDR = 10'h000;
   localparam logic [9:0] STATUS_ADDR = 10'h001;
   localparam logic [9:0] QUEUE_LIMIT_ADDR = 10'h002;
+  localparam logic [9:0] TABLE_ERROR_ADDR = 10'h003;
   localparam logic [4:0] COUNTER_BLOCK = 5'b00010;
   localparam logic [7:0] LIMIT_RESET = 8'(QUEUE_LIMIT_RESET);
   localparam logic [31:0] LIMIT_MAX = 32'(BUFFER_CELLS);
@@ -52,6 +58,12 @@ module msf_regs
   logic [COUNTERS-1:0][31:0]   counter;
   logic [31:0]                 register_rdata;
   logic                        window_clk;
+  logic                        enable_tag;
+  logic                        error_set;
+  logic                        error_clear;
+  logic                        error_flag;
+  logic                        error_copy_q;
+  logic [CONN_BITS-1:0]        error_entry_q;
 
   // Decode: HDROP at 0x100, CDROP at 0x140, TABLE from 0x800
   assign table_window = access_addr[9];
@@ -74,6 +86,34 @@ module msf_regs
       queue_limit <= LIMIT_RESET;
     end else if (register_write && access_addr == QUEUE_LIMIT_ADDR && write_data != '0 && write_data <= LIMIT_MAX) begin
       queue_limit <= write_data[7:0];
+    end
+  end
+
+  // Table check record: sticky flag, cleared by any write; an error at the
+  // clear's edge is kept, and the first error since the clear is recorded.
+  // ENABLE counts as at tp = 10, where the header drops are decided.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_tag <= 1'b0;
+    end else begin
+      enable_tag <= enable;
+    end
+  end
+
+  assign error_set = table_error & enable_tag;
+  assign error_clear = register_write & (access_addr == TABLE_ERROR_ADDR);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_flag <= 1'b0;
+      error_copy_q <= 1'b0;
+      error_entry_q <= '0;
+    end else begin
+      error_flag <= error_set | (error_flag & ~error_clear);
+      if (error_set & (~error_flag | error_clear)) begin
+        error_copy_q <= error_copy;
+        error_entry_q <= error_entry;
+      end
     end
   end
 
@@ -128,6 +168,10 @@ module msf_regs
       register_rdata[0] = locked;
     end else if (access_addr == QUEUE_LIMIT_ADDR) begin
       register_rdata[7:0] = queue_limit;
+    end else if (access_addr == TABLE_ERROR_ADDR) begin
+      register_rdata[0] = error_flag;
+      register_rdata[1] = error_copy_q;
+      register_rdata[16 +: CONN_BITS] = error_entry_q;
     end
   end
 

@@ -83,6 +83,9 @@ module msf_top
   logic [31:0]                           tab_wdata;
   logic                                  tab_ack;
   logic [31:0]                           tab_rdata;
+  logic                                  table_error;
+  logic                                  error_copy;
+  logic [CONN_BITS-1:0]                  error_entry;
 
   // Chains are stitched after placement
   assign scan_out = '0;
@@ -456,7 +459,10 @@ module msf_top
     .tab_index    (tab_index),
     .tab_wdata    (tab_wdata),
     .tab_ack      (tab_ack),
-    .tab_rdata    (tab_rdata)
+    .tab_rdata    (tab_rdata),
+    .table_error  (table_error),
+    .error_copy   (error_copy),
+    .error_entry  (error_entry)
   );
 
   // Band toward the north partitions
@@ -523,7 +529,10 @@ module msf_top
     .enable          (enable),
     .queue_limit     (queue_limit),
     .header_drop     (header_drop),
-    .contention_drop (drop_pulse)
+    .contention_drop (drop_pulse),
+    .table_error     (table_error),
+    .error_copy      (error_copy),
+    .error_entry     (error_entry)
   );
 
   // South partitions take the group-below nibbles, upper nibbles tied low

@@ -19,8 +19,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The table SRAM with the bench's upset model, the same in the RTL and the netlists
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/msf_upset_pkg.sv", "tb/msf_table_sram.sv"]
 
 [[mode]]
 name = "func"

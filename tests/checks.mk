@@ -5,7 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: test model-test bench-group bench-top function-group function-top
 
 # The test command of the README
-test: model-test function-group function-top model-test-eco function-eco
+test: model-test function-group function-top
 
 model-test:
 	python3 model/msf_model.py --selftest
@@ -28,7 +28,7 @@ function-top:
 scan-shift:
 	python3 scripts/scan_shift.py --level msf_group --simulate "$(SCAN_SIMULATE)"
 	python3 scripts/scan_shift.py --level msf_top --netlist $(TOP_RESULTS)/6_final.v --report $(TOP_REPORTS)/scan_chains.tsv \
-		--work $(BUILD)/scan_shift/msf_top_$(TOP_VARIANT) --simulate "$(SCAN_SIMULATE)"
+		--work $(BUILD)/scan_shift/msf_top --simulate "$(SCAN_SIMULATE)"
 
 scan-shift-fails:
 	python3 tests/cases/cut_scan.py $(BUILD)/msf_group/results/ihp-sg13g2/msf_group/base/6_final.v \

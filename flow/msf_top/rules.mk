@@ -3,12 +3,11 @@
 # Partition views that the top is built against, the routed hand-off by default
 TOP_PARTITION ?= $(call results,$(GROUP),msf_group,eco)/msf_group
 TOP_PARTITION_GDS ?= $(call results,$(GROUP),msf_group,eco)/6_final.gds
-# The routed top that the checks below read: base, release 1.1's flow, or eco, its ECO (flow/eco.mk)
-TOP_VARIANT ?= base
+# The routed top that the checks below read
 TOP_BASE = $(call results,$(TOP),msf_top)
-TOP_RESULTS = $(call results,$(TOP),msf_top,$(TOP_VARIANT))
-TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/$(TOP_VARIANT)
-TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/$(TOP_VARIANT)
+TOP_RESULTS = $(TOP_BASE)
+TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/base
+TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/base
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # Run stages of the stock flow on the top against the partition views
@@ -19,7 +18,7 @@ top_stage = $(call flow_stage,$(TOP),msf_top,PARTITION=$(TOP_PARTITION) PARTITIO
 top_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/msf_top/config.mk WORK_HOME=$(TOP) \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(NUM_CORES) \
-	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) FLOW_VARIANT=$(TOP_VARIANT) \
+	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) FLOW_VARIANT=base \
 	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
 
 TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/keepout.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
