@@ -24,7 +24,7 @@ XCHECK_MODELS = -DFUNCTIONAL \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	$(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
-XCHECK_RTL = $(RTL_DIR)/msf_pkg.sv $(filter-out $(RTL_DIR)/msf_pkg.sv,$(RTL_FILES))
+XCHECK_RTL = rtl/msf_pkg.sv $(filter-out rtl/msf_pkg.sv,$(RTL_FILES))
 xcheck_define_msf_top = -DXCHECK_TOP
 
 # Run the reset check on one level; the bench exits 1 on an unknown output

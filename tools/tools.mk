@@ -7,9 +7,7 @@ EQUIVALENCE = eqcheck
 
 NUM_CORES ?= 8
 PLATFORM = ihp-sg13g2
-# The RTL that the equivalence and reset checks read: release 1.1's, or the ECO's patched copy (flow/eco.mk)
-RTL_DIR ?= rtl
-RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
 # Results folder of the stock flow for a work folder, a level and a flow variant (base unless given)
 results = $(1)/results/$(PLATFORM)/$(2)/$(if $(3),$(3),base)
