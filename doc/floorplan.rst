@@ -314,6 +314,156 @@ budget plus the south partition's ``band_*`` input budget, less the channel and
 the tap spread, fills the period. At placement the forward paths leave the north
 partition at 1.9 ns, inside their 2.15 ns.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can be made in the metal layers alone.
+Release 1.2's change (run record r27) is the model of such a fix: XOR2 trees, NAND, NOR, AND and OR gates,
+multiplexers, inverters, buffers, registers with and without reset, tie cells and clock buffers. The groups hold
+those cells, on a grid fine enough that a fix's wire stays within what a path can afford at 125 MHz. The cells are
+put in by ``flow/spares/insert.tcl``, with the contents and the grid's reach set once in
+``flow/spares/cells.mk`` and each level's regions in its ``config.mk``.
+
+Contents
+~~~~~~~~
+
+A register group stands in the top band, the south strip and the partition; a logic group stands in the top's
+channels, which hold repeaters and tap buffers but no registers, so that a register there would hang on a clock
+branch reaching across the die.
+
+============================  ========  =====  =========  ==============================================
+cell                          register  logic  um2 each   why
+============================  ========  =====  =========  ==============================================
+``sg13g2_sdfrbpq_1``, reset   1         --     63.50      a register on the level's reset tree
+``sg13g2_sdfrbpq_1``, none    1         --     63.50      a register without reset, RESET_B tied high, as
+                                                          synthesis builds one
+``sg13g2_xor2_1``             2         1      14.52      parity and compare trees (92 XOR2 in release 1.2)
+``sg13g2_nand2_1``            2         1      7.26       decode and gating
+``sg13g2_nor2_1``             2         1      7.26       gating (release 1.2 gated ``valid`` with a NOR2)
+``sg13g2_and2_1``             1         --     9.07       enables
+``sg13g2_or2_1``              1         --     9.07       flag ORs
+``sg13g2_mux2_1``             1         --     18.14      a register's hold or load multiplexer
+``sg13g2_inv_1``              2         2      5.44       polarity
+``sg13g2_buf_2``              1         2      9.07       repeater, fanout split
+``sg13g2_buf_8``              1         1      23.59      clock buffer for a new leaf, strong repeater
+``sg13g2_dlygate4sd3_1``      1         1      16.33      hold delay on a short new path
+``sg13g2_antennanp``          1         1      5.44       antenna diode for a long fix wire
+``sg13g2_tielo``              4         2      7.26       ties every input low, seven loads each
+``sg13g2_tiehi``              1         --     7.26       ties the register without reset
+total                         22 cells  12     323 / 118
+============================  ========  =====  =========  ==============================================
+
+Every input is tied: the gates' inputs, the diode and the registers' D pins to a tie-low cell of the group, the
+register without reset's RESET_B to the group's tie-high cell. A tie cell takes seven loads, one under the
+kit's fanout limit of eight, so that a fix can take a constant from any of them. No gate output is connected.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+A fix may spend 1 ns of the 8 ns cycle on wire at the slow corner: 0.5 ns on the leg from the logic to the group
+and 0.5 ns on the leg back. ``scripts/spare_reach.py`` reads the kit's slow Liberty and the flow's wire estimate
+(2.07 ohm and 0.173 fF per um) and gives, for each spare cell, the cell's delay into a wire and one input less its
+delay with no wire, with the wire's Elmore delay:
+
+.. code-block:: text
+
+   spare reach: slow corner, input slew 0.097 ns, wire 2.07 ohm/um and 0.173 fF/um, 3 fF at the far end; leg budget 0.5 ns
+   cell                             0        100        200        300        340        400        500   reach (um)
+   sg13g2_xor2_1            0.18/0.08  0.33/0.30  0.50/0.52  0.67/0.73  0.73/0.82  0.83/0.95  1.01/1.17      306
+   sg13g2_nand2_1           0.10/0.06  0.23/0.21  0.35/0.36  0.48/0.51  0.53/0.58  0.61/0.67  0.74/0.82      394
+   sg13g2_nor2_1            0.11/0.08  0.27/0.28  0.44/0.50  0.60/0.71  0.67/0.80  0.77/0.93  0.95/1.15      304
+   sg13g2_and2_1            0.16/0.04  0.24/0.14  0.32/0.25  0.41/0.36  0.44/0.40  0.50/0.47  0.59/0.57      574
+   sg13g2_or2_1             0.18/0.04  0.27/0.14  0.34/0.25  0.41/0.36  0.45/0.40  0.49/0.46  0.57/0.57      626
+   sg13g2_mux2_1            0.26/0.06  0.35/0.15  0.42/0.25  0.50/0.36  0.53/0.40  0.57/0.47  0.66/0.57      609
+   sg13g2_inv_1             0.07/0.05  0.16/0.14  0.24/0.24  0.33/0.35  0.36/0.39  0.41/0.46  0.50/0.57      566
+   sg13g2_buf_2             0.14/0.03  0.18/0.08  0.22/0.13  0.27/0.19  0.29/0.21  0.32/0.24  0.38/0.29      912
+   sg13g2_buf_8             0.14/0.03  0.15/0.04  0.16/0.05  0.18/0.06  0.19/0.07  0.20/0.08  0.23/0.09     1418
+   sg13g2_dlygate4sd3_1     0.62/0.06  0.72/0.16  0.80/0.26  0.88/0.37  0.91/0.41  0.96/0.47  1.04/0.58      583
+   sg13g2_sdfrbpq_1         0.34/0.05  0.42/0.15  0.51/0.26  0.59/0.36  0.62/0.40  0.68/0.47  0.77/0.58      572
+   spare reach: delay/slew in ns, the wire's own delay included; the weakest logic gate, sg13g2_nor2_1, reaches 304 um with 0.5 ns of wire
+
+The weakest gates, NOR2 and XOR2 of drive 1, reach about 300 um, with a slew of 0.7 ns at the far end, under half
+the kit's 2.5 ns limit. The reach of a group is therefore 300 um: every register must lie within 300 um of a
+spare register, measured along x and y between cell origins. A path with less than 1 ns and a gate's delay to
+spare takes a spare ``buf_8`` as a repeater, or the nearer group.
+
+Each region is cut into the regular grid with the fewest cells whose every point lies within 280 um of the cell's
+centre, along x and y ((w + h) / 2 at most 280 um); the 20 um left of the 300 um allow for a group placed off the
+centre by the free rows and for its own width. A grid cell gets a group when free rows cover at least 15% of it,
+so that cells inside the banks get none.
+
+==================  ====================  ==============  =========  ==================  ======
+level, region       size (um)             grid            kind       groups (trial)      um2
+==================  ====================  ==============  =========  ==================  ======
+partition           1,069.44 x 1,394.82   4 x 5           register   17 (3 in banks)     5,490
+top band            2,249.28 x 457.82     7 x 2           register   14                  4,522
+south strip         2,249.28 x 326.22     10 x 1          register   10                  3,230
+centre channel      40.00 x 2,844.76      1 x 6           logic      6                   708
+row channel         2,198.08 x 40.00      5 x 1           logic      5                   590
+==================  ====================  ==============  =========  ==================  ======
+
+The band region takes in the 40 um channel above the north partitions; the west and east margins, which hold the
+egress port buffers, get no group. The partition's 17 groups take 1.2% of its 455,630 um2 of placed standard
+cells, and the top's 35 groups 1.9% of its 465,256 um2 (1.7% of the 520,631 um2 routed), from trial
+insertions on placed layouts of release 1.2; the release's own figures are in its run record.
+
+Placement
+~~~~~~~~~
+
+``flow/spares/insert.tcl`` runs at the end of the hook after global placement, before the scan chains are
+stitched and before the clock tree. It finds the free space by query of the database: the rows, less hard
+placement blockages, macros with their halos, every fixed cell and the groups placed before. A group takes two
+adjacent rows at the free sites nearest the centroid of the grid cell's free rows; the movable cells of global
+placement are left to the legalizer, which places around the group. Each cell is fixed and named
+``spare_<group>_<cell>_<n>`` (``spare_007_reg_reset_0``, ``spare_007_nor2_1``, ``spare_007_tielo_2``), so that
+a query or a later ``[frozen]`` except finds them by ``spare_*``. The gates are set dont_touch at once, so that
+no repair, buffer removal or fill step removes, moves or resizes them. The registers are set dont_touch by
+``flow/spares/protect.tcl`` after the last repair of the level (the partition's ECO on the routes, the top's
+stage on the routes): until then the tree builder must connect their clock pins and hold repair may buffer their
+scan inputs, which a dont_touch cell refuses. The insertion writes its list of cells and places
+(``spares_inserted.csv`` in the level's reports), against which the routed level is checked.
+
+Spare registers
+~~~~~~~~~~~~~~~
+
+A register used by a metal-only fix needs a clock, a reset and a place in a scan chain, none of which the metal
+layers alone can give it: release 1.2 found every clock leaf near its new registers at the fanout limit of eight
+and had to copy 16 branches of the tree (review row E5). The spare registers are therefore built in: each is a
+sink of the clock tree from the start (its clock pin on the level's root clock, ``clk``, so the tree builder
+clusters it with its neighbours), its scan enable on ``scan_en``, and it is stitched into the scan chains by
+location with every other register; its data pin is tied low, so that it captures 0 in the scan test. The
+register with reset takes the reset net of the nearest register on the level's reset tree, the other has RESET_B
+tied high. A fix reconnects the data pin from the tie cell to its logic and gives Q its loads: Q keeps driving
+the next scan input, so the chain stays whole. A fix that needs a gated clock holds the register with the group's
+multiplexer instead.
+
+Their cost is the clock pin load of 2 registers a group on the tree (34 in a partition, 48 at the top) and the
+tree's buffers for them: the release's run record gives the insertion delay, skew and power with them, and the
+spare cells' share of the power. ``make spares-group`` and ``make spares-top`` show on the routed layout that
+each spare register's clock pin is on a clock net of the tree, its scan enable traced back to ``scan_en``, its
+scan input driven by the chain and its output reaching only the next scan input, its data pin tied low in its
+group and its reset on the reset tree or tied high; ``make scan-shift`` shifts through every chain with them in
+it, and the clock checks count them among the tree's sinks.
+
+Check and report
+~~~~~~~~~~~~~~~~
+
+``scripts/spare_report.tcl`` writes each level's spare-cell report from its routed database: every cell found
+by its name, with type, group, place, orientation, placement status, dont_touch and the net on each pin.
+``scripts/check_spares.py`` then holds the routed DEF, the report and the insertion's list to the plan: the same
+cells, of the same type, in the same place, fixed and dont_touch; every gate input tied to a tie cell of its own
+group and every tie cell driving only its group's inputs, at most seven; no gate output with a load; the
+registers connected as above; and every register within 300 um of a spare register. ``make check-spares-fails``
+moves a spare NAND2's input onto a working net and a working buffer's input onto its output in a copy of the
+routed partition, and expects the check to fail on both.
+
+Utilization
+~~~~~~~~~~~
+
+The spare cells serve no function, so ``scripts/check_floorplan.py`` judges the partition's utilization without
+them against the window below, and prints their area, their share of the standard cells and the utilization with
+them beside it; for the top, which has no target, it prints both figures.
+
 Checks
 ------
 
@@ -325,7 +475,8 @@ run it on every placement:
 check                                     limit
 ========================================  =========================================
 partition aspect                          1.3, within 2%
-partition utilization, flops as scan      61.5 to 64.5%, placed and routed
+partition utilization, flops as scan      61.5 to 64.5%, placed and routed, spare cells
+                                          left out and given beside
 macro orientations                        R0 and MX; partitions R0 and MY
 banks against the east edge, facing       three facing pairs, soft blockage in
 pairs                                     each pin channel

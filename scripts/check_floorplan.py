@@ -23,6 +23,7 @@ PARTITION_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 PIN_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5")
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 FILL_PATTERN = re.compile(r"^sg13g2_(fill|decap)_")
+SPARE_PATTERN = re.compile(r"^spare_")
 UPRIGHT = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 SCAN_TWIN = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
              "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
@@ -173,6 +174,15 @@ def check_pins(checker, design, sides):
     checker.check("every port has an edge", not missing, f"{len(missing)} without one {missing[:4]}")
 
 
+def spare_share(level, count, spare_area, standard_area, cell_area, core_area):
+    """The spare cells' share of the standard-cell area, and utilization with and without them."""
+    if count == 0:
+        return f"INFO  {level} spare cells: none"
+    return (f"INFO  {level} spare cells: {count} cells, {spare_area:.0f} um2, {spare_area / standard_area:.2%} of the "
+            f"{standard_area:.0f} um2 of standard cells that serve the function; utilization "
+            f"{cell_area / core_area:.1%} without them, {(cell_area + spare_area) / core_area:.1%} with them")
+
+
 def check_partition(checker, design, sizes, settings):
     left, bottom, right, top = design.die
     width, height = right - left, top - bottom
@@ -189,8 +199,12 @@ def check_partition(checker, design, sizes, settings):
     swapped = sum(1 for master, *_ in design.components.values() if master in SCAN_TWIN)
     fill = [master for master in masters if FILL_PATTERN.match(master)]
     fill_area = sum(sizes[master][0] * sizes[master][1] for master in fill if master in sizes)
+    # The spare cells serve no function: they are judged apart, and their share is given beside the figure
+    spare_masters = [SCAN_TWIN.get(master, master) for name, (master, *_) in design.components.items()
+                     if SPARE_PATTERN.match(name)]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spare_masters if master in sizes)
     cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters
-                    if master in sizes and not FILL_PATTERN.match(master))
+                    if master in sizes and not FILL_PATTERN.match(master)) - spare_area
     macro_area = sum(sizes[master][0] * sizes[master][1] for master in masters
                      if master in sizes and SRAM_PATTERN.match(master))
     unknown = sorted({master for master in masters if master not in sizes})
@@ -202,6 +216,7 @@ def check_partition(checker, design, sizes, settings):
                   f"and {len(fill)} fill cells ({fill_area:.0f} um2) left out "
                   f"(window {low:.1%} to {high:.1%})"
                   + (f", no size for {unknown[:3]}" if unknown else ""))
+    print(spare_share("partition", len(spare_masters), spare_area, cell_area - macro_area, cell_area, core_area))
 
     macros = sorted(name for name, (master, *_) in design.components.items() if SRAM_PATTERN.match(master))
     orientations = {name: UPRIGHT.get(design.components[name][3], design.components[name][3]) for name in macros}
@@ -330,6 +345,20 @@ def check_top(checker, design, sizes, settings):
 
     routing = settings.get("MAX_ROUTING_LAYER")
     checker.check("signal routing below TopMetal2", routing == "TopMetal1", f"MAX_ROUTING_LAYER {routing}")
+
+    # The top has no utilization target; its figure is given with and without the spare cells, cells and macros
+    # (the table SRAMs and the partitions) over the core, fill left out
+    core = design.core()
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    masters = [SCAN_TWIN.get(master, master) for master, *_ in design.components.values()]
+    spare_masters = [SCAN_TWIN.get(master, master) for name, (master, *_) in design.components.items()
+                     if SPARE_PATTERN.match(name)]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spare_masters if master in sizes)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in masters
+                    if master in sizes and not FILL_PATTERN.match(master)) - spare_area
+    macro_area = sum(sizes[master][0] * sizes[master][1] for master in masters
+                     if master in sizes and (SRAM_PATTERN.match(master) or master == "msf_group"))
+    print(spare_share("top", len(spare_masters), spare_area, cell_area - macro_area, cell_area, core_area))
 
 
 def trace_chains(checker, design, count):

@@ -91,3 +91,6 @@ foreach entry $forward {
     incr index
 }
 puts [format "moved %d forward registers into %d rows above their ports" $index $rows]
+
+# Spare-cell groups, once the forward registers stand in their rows
+source flow/spares/insert.tcl

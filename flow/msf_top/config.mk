@@ -46,6 +46,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/msf_top/strip_region.tcl
 export POST_GLOBAL_PLACE_TCL = flow/msf_top/global_place.tcl
+
+# Spare-cell groups (flow/spares/cells.mk): register groups in the top band and the south strip, logic groups along
+# the centre channel and the channel between the partition rows; the west and east margins, which hold the egress
+# port buffers, get none. Regions: name, kind and x1 y1 x2 y2 in um.
+include flow/spares/cells.mk
+export SPARE_REGIONS = {band register 4.8 3174.76 2254.08 3632.58} \
+	{strip register 4.8 3.78 2254.08 330.0} \
+	{centre_channel logic 1109.44 330.0 1149.44 3174.76} \
+	{row_channel logic 30.4 1732.38 2228.48 1772.38}
 export POST_RESIZE_TCL = flow/msf_top/port_buffers.tcl
 
 # Clock tree: the H-tree to the taps, then trees on the top's own branches; timing repair after the constraints

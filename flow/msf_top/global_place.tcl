@@ -9,3 +9,6 @@ foreach region [$block getRegions] {
         odb::dbRegion_destroy $region
     }
 }
+
+# Spare-cell groups in the band, the south strip and the channels
+source flow/spares/insert.tcl

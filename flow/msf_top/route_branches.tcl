@@ -249,3 +249,6 @@ detailed_route {*}$::all_args
 ::trunk_release
 ::route_extract $spef
 report_worst_slack -min -digits 3
+
+# The spare cells, untouched by the repairs, are marked dont_touch for the fixes to come
+source flow/spares/protect.tcl

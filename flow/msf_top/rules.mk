@@ -23,7 +23,8 @@ top_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/keepout.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
 	flow/msf_top/strip_region.tcl flow/msf_top/global_place.tcl flow/msf_top/port_buffers.tcl \
-	flow/fastroute.tcl flow/tracks.tcl flow/scan/swap_flops.tcl flow/scan/stitch_chains.tcl
+	flow/fastroute.tcl flow/tracks.tcl flow/scan/swap_flops.tcl flow/scan/stitch_chains.tcl flow/spares/cells.mk \
+	flow/spares/insert.tcl
 TOP_CLOCK = flow/msf_top/htree.tcl flow/msf_top/arrivals.tcl flow/msf_top/branch_delay.tcl flow/msf_top/post_cts.tcl flow/msf_top/branches.tcl scripts/tap_report.tcl \
 	flow/corner_rc.tcl flow/corner_scale.tcl
 
@@ -67,7 +68,7 @@ $(TOP_BASE)/5_1_grt.odb: $(TOP_BASE)/4_cts.odb flow/msf_top/antennas.tcl flow/ms
 # Detailed route, the branch delays again on the routes, and fill cells
 $(TOP_BASE)/5_route.odb: $(TOP_BASE)/5_1_grt.odb flow/msf_top/route_branches.tcl flow/msf_top/branch_delay.tcl \
 	flow/extract.tcl flow/via_resistance.tcl flow/corner_rc.tcl flow/corner_scale.tcl constraints/msf_top_ports.sdc \
-	flow/msf_top/trunk_routes.tcl tools/trunk_layers.tcl
+	flow/msf_top/trunk_routes.tcl tools/trunk_layers.tcl flow/spares/protect.tcl
 	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Metal fill, the final report and the GDS with the partitions' and the SRAMs' GDS merged
