@@ -85,6 +85,9 @@ export HOLD_SLACK_MARGIN = 0.02
 # capacitance spread, so that less is kept in hand: with the margins above there, and the repair's padding of ends
 # that met, the hold buffers took 2.31% of the cell area
 export ROUTE_HOLD_MARGIN = 0.01
+# Capture mode, with scan_en and rst_n timed from the mean clock arrival as sign-off times them, keeps 0.03 ns in
+# hand, as release 1.2's ECO did on the paths into the reset synchronizer (doc/design_review.rst, E6)
+export ROUTE_CAPTURE_HOLD_MARGIN = 0.03
 export ROUTE_SLEW_MARGIN = 10
 export ROUTE_CAP_MARGIN = 10
 export SLEW_MARGIN = 40

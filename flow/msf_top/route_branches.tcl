@@ -209,11 +209,14 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 
 # The test modes time the reset input like the other inputs, from the mean clock arrival, where the function mode
 # leaves its hold out: the reset synchronizer sits in the strip, whose later clock makes it a hold path there.
-# Capture mode first, then shift mode; the function mode's constraints are put back afterwards.
+# Capture mode first, with the scan enable free and timed from the mean clock arrival as sign-off times it (its
+# path into the reset synchronizer's first stage is a hold path there), to ROUTE_CAPTURE_HOLD_MARGIN; then shift
+# mode. The function mode's constraints are put back afterwards.
 set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {rst_n scan_en}]
+repair_timing -hold -hold_margin $::env(ROUTE_CAPTURE_HOLD_MARGIN) -hold_missed_only
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
 set_case_analysis 0 [get_ports {test_mode scan_en}]
