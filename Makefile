@@ -201,3 +201,4 @@ include tests/checks.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 -include flow/monitor_site.mk
+include flow/spares/spares.mk

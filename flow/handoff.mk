@@ -9,10 +9,10 @@ HANDOFF = $(BUILD)/handoff
 # the bench, coverage and mutants of the test command, so it is not run first. The partition is signed off before
 # the top, whose LVS takes the partition as clean only from that run. Every check runs even when an earlier one
 # fails, and the target fails at the end, naming them.
-SIGNOFF_STEPS = checks-group hold-area-top current-top tap-report flat-timing scan-shift xcheck-rtl xcheck-netlist \
+SIGNOFF_STEPS = checks-group spares-group spares-top hold-area-top current-top tap-report flat-timing scan-shift xcheck-rtl xcheck-netlist \
 	top-views handoff-views handoff-readback check-utilization-fails check-leads-fails flat-timing-fails check-lef-fails \
 	check-view-timing-fails check-handoff-sdc-fails check-handoff-paths-fails keepout-top check-keepout-fails \
-	check-lef-opening-fails trunk-layers check-trunk-layers-fails
+	check-lef-opening-fails trunk-layers check-trunk-layers-fails check-spares-fails spare-power
 
 signoff:
 	$(MAKE) --no-print-directory abstract-group
@@ -54,7 +54,8 @@ HANDOFF_INPUTS = \
 	$(GROUP_FINAL)/6_final.gds=abstract-group $(GROUP_ABSTRACT:%=%=abstract-group) \
 	$(TOP_RESULTS)/6_final.gds=top-final $(TOP_VIEWS:%=%=top-views) \
 	$(foreach level,msf_group msf_top,$(foreach netlist,final.v final.pg.v,$(SIGNOFF_OUT)/$(level)/layout/$(netlist)=signoff)) \
-	$(TOP_TAPS:%=%=tap-report) $(FLAT_REPORT)=flat-timing
+	$(TOP_TAPS:%=%=tap-report) $(FLAT_REPORT)=flat-timing \
+	$(SPARES)/msf_group_spares.csv=spares-group $(SPARES)/msf_top_spares.csv=spares-top
 HANDOFF_CORNERS = slow typ fast
 TEST_MODES = capture shift
 HANDOFF_LOGS = $(BUILD)/handoff_logs
@@ -105,6 +106,8 @@ handoff-views:
 	cp $(SIGNOFF_OUT)/msf_top/layout/final.pg.v $(HANDOFF)/msf_top/msf_top.pg.v
 	cp $(TOP_VIEWS) $(HANDOFF)/msf_top/
 	cp flow/msf_top/htree.tcl $(TOP_TAPS) $(FLAT_REPORT) $(HANDOFF)/msf_top/
+	cp $(SPARES)/msf_group_spares.csv $(HANDOFF)/msf_group/
+	cp $(SPARES)/msf_top_spares.csv $(HANDOFF)/msf_top/
 	for level in msf_group msf_top; do \
 		for corner in $(HANDOFF_CORNERS); do \
 			cp $(SIGNOFF_OUT)/$$level/parasitics/*$${corner}*.spef $(HANDOFF)/$$level/ || exit 1; \
@@ -220,6 +223,12 @@ handoff-readback:
 	cat $(READBACK)/port_slack.txt; \
 	python3 scripts/check_handoff_paths.py $(HANDOFF)/msf_group $(HANDOFF)/msf_top $(addprefix --prefix ,$(HANDOFF_PATHS)) \
 		|| failed="$$failed paths"; \
+	python3 scripts/check_spares.py --level msf_group --def $(GROUP_FINAL)/6_final.def $(addprefix --lef ,$(GROUP_LEFS)) \
+		--inserted $(GROUP_SPARES_INSERTED) --report $(HANDOFF)/msf_group/msf_group_spares.csv --reach $(SPARE_REACH) \
+		--tie-loads $(SPARE_TIE_LOADS) || failed="$$failed spares:msf_group"; \
+	python3 scripts/check_spares.py --level msf_top --def $(TOP_RESULTS)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+		--inserted $(TOP_SPARES_INSERTED) --report $(HANDOFF)/msf_top/msf_top_spares.csv --reach $(SPARE_REACH) \
+		--tie-loads $(SPARE_TIE_LOADS) || failed="$$failed spares:msf_top"; \
 	if [ -n "$$failed" ]; then echo "handoff readback: failed:$$failed"; exit 1; fi; \
 	echo "handoff readback: every view read back"
 
