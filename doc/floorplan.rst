@@ -318,18 +318,19 @@ Spare cells
 -----------
 
 Both levels carry groups of spare cells, so that a fix after tape-out can be made in the metal layers alone.
-Release 1.2's change (run record r27) is the model of such a fix: XOR2 trees, NAND, NOR, AND and OR gates,
-multiplexers, inverters, buffers, registers with and without reset, tie cells and clock buffers. The groups hold
-those cells, on a grid fine enough that a fix's wire stays within what a path can afford at 125 MHz. The cells are
-put in by ``flow/spares/insert.tcl``, with the contents and the grid's reach set once in
-``flow/spares/cells.mk`` and each level's regions in its ``config.mk``.
+Release 1.2's change (run record r27) is the model of what such fixes are made of: XOR2 trees, NAND, NOR, AND and
+OR gates, multiplexers, inverters, buffers, registers with and without reset, tie cells and clock buffers. The
+groups hold those cells, on a grid fine enough that a fix's wire stays within what a path can afford at 125 MHz.
+A group serves a fix of a few cells; a change of release 1.2's size (344 cells, 84 registers) is beyond what the
+spare cells can hold and needs a new placement. The cells are put in by ``flow/spares/insert.tcl``, with the
+contents and the reach set once in ``flow/spares/cells.mk`` and each level's regions in its ``config.mk``.
 
 Contents
 ~~~~~~~~
 
-A register group stands in the top band, the south strip and the partition; a logic group stands in the top's
-channels, which hold repeaters and tap buffers but no registers, so that a register there would hang on a clock
-branch reaching across the die.
+A register group stands where the level's registers stand; a logic group, without registers, where none do (the
+partition's pin channels between facing macros, most of the top's channels), so that no spare register drags a
+scan chain or a clock branch into an area with no register of its own.
 
 ============================  ========  =====  =========  ==============================================
 cell                          register  logic  um2 each   why
@@ -360,52 +361,64 @@ kit's fanout limit of eight, so that a fix can take a constant from any of them.
 Reach and grid
 ~~~~~~~~~~~~~~
 
-A fix may spend 1 ns of the 8 ns cycle on wire at the slow corner: 0.5 ns on the leg from the logic to the group
-and 0.5 ns on the leg back. ``scripts/spare_reach.py`` reads the kit's slow Liberty and the flow's wire estimate
-(2.07 ohm and 0.173 fF per um) and gives, for each spare cell, the cell's delay into a wire and one input less its
-delay with no wire, with the wire's Elmore delay:
+A fix may take 1.5 ns from a path at the slow corner. In the first trial layouts of this release, 91% of the
+partition's register data inputs and 98% of the top's had that much setup slack (the flow's extraction at the
+slow corner, 4,247 and 5,681 inputs). Of the 1.5 ns, about 0.2 ns go to the spare gate itself and 0.65 ns of wire
+to each leg, from the logic to the group and back. ``scripts/spare_reach.py`` reads the kit's slow Liberty and the
+flow's wire estimate (2.07 ohm and 0.173 fF per um), scales the capacitance by 1.12 as sign-off's slow corner
+reads it, and gives, for each spare cell, its delay into a wire and one input, with the wire's Elmore delay, and
+the slew at the far end:
 
 .. code-block:: text
 
-   spare reach: slow corner, input slew 0.097 ns, wire 2.07 ohm/um and 0.173 fF/um, 3 fF at the far end; leg budget 0.5 ns
+   spare reach: slow corner, input slew 0.097 ns, wire 2.07 ohm/um and 0.173 fF/um times 1.12, 3 fF at the far end; leg budget 0.65 ns of wire, slew at most 0.9 ns
    cell                             0        100        200        300        340        400        500   reach (um)
-   sg13g2_xor2_1            0.18/0.08  0.33/0.30  0.50/0.52  0.67/0.73  0.73/0.82  0.83/0.95  1.01/1.17      306
-   sg13g2_nand2_1           0.10/0.06  0.23/0.21  0.35/0.36  0.48/0.51  0.53/0.58  0.61/0.67  0.74/0.82      394
-   sg13g2_nor2_1            0.11/0.08  0.27/0.28  0.44/0.50  0.60/0.71  0.67/0.80  0.77/0.93  0.95/1.15      304
-   sg13g2_and2_1            0.16/0.04  0.24/0.14  0.32/0.25  0.41/0.36  0.44/0.40  0.50/0.47  0.59/0.57      574
-   sg13g2_or2_1             0.18/0.04  0.27/0.14  0.34/0.25  0.41/0.36  0.45/0.40  0.49/0.46  0.57/0.57      626
-   sg13g2_mux2_1            0.26/0.06  0.35/0.15  0.42/0.25  0.50/0.36  0.53/0.40  0.57/0.47  0.66/0.57      609
-   sg13g2_inv_1             0.07/0.05  0.16/0.14  0.24/0.24  0.33/0.35  0.36/0.39  0.41/0.46  0.50/0.57      566
-   sg13g2_buf_2             0.14/0.03  0.18/0.08  0.22/0.13  0.27/0.19  0.29/0.21  0.32/0.24  0.38/0.29      912
-   sg13g2_buf_8             0.14/0.03  0.15/0.04  0.16/0.05  0.18/0.06  0.19/0.07  0.20/0.08  0.23/0.09     1418
-   sg13g2_dlygate4sd3_1     0.62/0.06  0.72/0.16  0.80/0.26  0.88/0.37  0.91/0.41  0.96/0.47  1.04/0.58      583
-   sg13g2_sdfrbpq_1         0.34/0.05  0.42/0.15  0.51/0.26  0.59/0.36  0.62/0.40  0.68/0.47  0.77/0.58      572
-   spare reach: delay/slew in ns, the wire's own delay included; the weakest logic gate, sg13g2_nor2_1, reaches 304 um with 0.5 ns of wire
+   sg13g2_xor2_1            0.18/0.08  0.35/0.33  0.54/0.57  0.72/0.81  0.80/0.91  0.91/1.05  1.11/1.30      336
+   sg13g2_nand2_1           0.10/0.06  0.24/0.22  0.38/0.40  0.52/0.57  0.58/0.64  0.67/0.74  0.81/0.92      455
+   sg13g2_nor2_1            0.11/0.08  0.29/0.31  0.48/0.55  0.66/0.79  0.74/0.89  0.85/1.03  1.04/1.27      344
+   sg13g2_and2_1            0.16/0.04  0.25/0.16  0.34/0.28  0.44/0.40  0.48/0.44  0.54/0.52  0.64/0.64      657
+   sg13g2_or2_1             0.18/0.04  0.28/0.15  0.36/0.27  0.44/0.39  0.47/0.44  0.53/0.51  0.62/0.63      703
+   sg13g2_mux2_1            0.26/0.06  0.36/0.16  0.44/0.28  0.52/0.40  0.56/0.45  0.61/0.52  0.71/0.64      688
+   sg13g2_inv_1             0.07/0.05  0.17/0.15  0.26/0.27  0.35/0.39  0.39/0.44  0.45/0.51  0.55/0.63      651
+   sg13g2_buf_2             0.14/0.03  0.18/0.09  0.23/0.15  0.29/0.21  0.31/0.23  0.34/0.27  0.40/0.33     1024
+   sg13g2_buf_8             0.14/0.03  0.15/0.04  0.17/0.06  0.19/0.07  0.20/0.07  0.21/0.08  0.24/0.10     1547
+   sg13g2_dlygate4sd3_1     0.62/0.06  0.73/0.17  0.82/0.29  0.91/0.41  0.94/0.45  0.99/0.52  1.10/0.64      666
+   sg13g2_sdfrbpq_1         0.34/0.05  0.43/0.16  0.52/0.28  0.62/0.40  0.66/0.45  0.72/0.52  0.82/0.64      656
+   spare reach: delay/slew in ns by wire length, the wire's own delay included; the weakest logic gate, sg13g2_xor2_1, drives 336 um of wire, 280 um between pins at a detour of 1.2
 
-The weakest gates, NOR2 and XOR2 of drive 1, reach about 300 um, with a slew of 0.7 ns at the far end, under half
-the kit's 2.5 ns limit. The reach of a group is therefore 300 um: every register must lie within 300 um of a
-spare register, measured along x and y between cell origins. A path with less than 1 ns and a gate's delay to
-spare takes a spare ``buf_8`` as a repeater, or the nearer group.
+The weakest gate, the XOR2 of drive 1, drives 336 um of wire within the leg's 0.65 ns, with a slew of 0.9 ns at
+the far end, under the design's 1.0 ns limit. Routed wires run longer than the distance between their pins (1.2
+times or more on a quarter of the partition's two-pin nets of that length), so the reach of a group is 280 um
+between pins: every register must lie within 280 um of a spare register, measured along x and y between cell
+origins. A fix on a path with less slack takes the group's ``buf_8`` as a repeater, or the nearer group.
 
-Each region is cut into the regular grid with the fewest cells whose every point lies within 280 um of the cell's
-centre, along x and y ((w + h) / 2 at most 280 um); the 20 um left of the 300 um allow for a group placed off the
+Each region is cut into the regular grid with the fewest cells whose every point lies within 260 um of the cell's
+centre, along x and y ((w + h) / 2 at most 260 um); the 20 um left of the 280 um allow for a group placed off the
 centre by the free rows and for its own width. A grid cell gets a group when free rows cover at least 15% of it,
-so that cells inside the banks get none.
+so that cells inside the banks get none. It gets a register group when registers stand within 50 um of it after
+global placement (the placer leaves some over a macro's edge, which legalizing brings into the nearest rows), and
+a logic group otherwise; in the top's west and east margins, which hold the egress port buffers, it gets a register
+group where registers stand and none otherwise.
 
-==================  ====================  ==============  =========  ==================  ======
-level, region       size (um)             grid            kind       groups (trial)      um2
-==================  ====================  ==============  =========  ==================  ======
-partition           1,069.44 x 1,394.82   4 x 5           register   17 (3 in banks)     5,490
-top band            2,249.28 x 457.82     7 x 2           register   14                  4,522
-south strip         2,249.28 x 326.22     10 x 1          register   10                  3,230
-centre channel      40.00 x 2,844.76      1 x 6           logic      6                   708
-row channel         2,198.08 x 40.00      5 x 1           logic      5                   590
-==================  ====================  ==============  =========  ==================  ======
+===============================  ====================  ==========  ==============================
+level, region                    size (um)             grid        groups (trial)
+===============================  ====================  ==========  ==============================
+partition                        1,069.44 x 1,394.82   4 x 6       22: 17 register, 5 logic
+top band                         2,249.28 x 457.82     8 x 2       every cell a register group
+south strip                      2,249.28 x 326.22     12 x 1      register groups, but the
+                                                                   keep-out and east of it
+centre channel                   40.00 x 2,844.76      1 x 6       register or logic
+channel between partition rows   2,198.08 x 40.00      5 x 1       logic, but where the H-tree
+                                                                   runs
+west and east margins            25.60 x 2,844.76      1 x 6       register where registers stand
+===============================  ====================  ==========  ==============================
 
-The band region takes in the 40 um channel above the north partitions; the west and east margins, which hold the
-egress port buffers, get no group. The partition's 17 groups take 1.2% of its 455,630 um2 of placed standard
-cells, and the top's 35 groups 1.9% of its 465,256 um2 (1.7% of the 520,631 um2 routed), from trial
-insertions on placed layouts of release 1.2; the release's own figures are in its run record.
+The band region takes in the 40 um channel above the north partitions. The top's H-tree buffers are placed at the
+tree stage, after the spare cells, at planned sites in the two tap channels and on the midline, so the insertion
+keeps out of those sites (``SPARE_KEEPOUT`` in ``flow/msf_top/config.mk``: the tap channels from 30 um west of the
+western taps to 30 um east of the eastern ones, and 30 um round the centre and root buffers). The partition's grid
+lines, 232.47 um apart, leave each pin channel between facing macros inside one line, so that the channels get
+groups. The groups' count, area and share of the standard cells in the release are given in its run record.
 
 Placement
 ~~~~~~~~~
@@ -437,9 +450,9 @@ tied high. A fix reconnects the data pin from the tie cell to its logic and give
 the next scan input, so the chain stays whole. A fix that needs a gated clock holds the register with the group's
 multiplexer instead.
 
-Their cost is the clock pin load of 2 registers a group on the tree (34 in a partition, 48 at the top) and the
-tree's buffers for them: the release's run record gives the insertion delay, skew and power with them, and the
-spare cells' share of the power. ``make spares-group`` and ``make spares-top`` show on the routed layout that
+Their cost is the clock pin load of two registers a register group on the tree and the tree's buffers for them:
+the release's run record gives their count, the insertion delay, skew and power with them, and the spare cells'
+share of the power. ``make spares-group`` and ``make spares-top`` show on the routed layout that
 each spare register's clock pin is on a clock net of the tree, its scan enable traced back to ``scan_en``, its
 scan input driven by the chain and its output reaching only the next scan input, its data pin tied low in its
 group and its reset on the reset tree or tied high; ``make scan-shift`` shifts through every chain with them in
@@ -451,11 +464,15 @@ Check and report
 ``scripts/spare_report.tcl`` writes each level's spare-cell report from its routed database: every cell found
 by its name, with type, group, place, orientation, placement status, dont_touch and the net on each pin.
 ``scripts/check_spares.py`` then holds the routed DEF, the report and the insertion's list to the plan: the same
-cells, of the same type, in the same place, fixed and dont_touch; every gate input tied to a tie cell of its own
-group and every tie cell driving only its group's inputs, at most seven; no gate output with a load; the
-registers connected as above; and every register within 300 um of a spare register. ``make check-spares-fails``
-moves a spare NAND2's input onto a working net and a working buffer's input onto its output in a copy of the
-routed partition, and expects the check to fail on both.
+cells, of the same type, in the same place and orientation, fixed and dont_touch; every gate input tied to a tie
+cell of its own group and every tie cell driving only its group's inputs, at most seven; no gate output with a
+load; the registers connected as above, the reset of the register with reset traced back to the root of the
+working registers' resets; and every register within 280 um of a spare register. It also gives the farthest
+working cell from any group, without judging it. A spare cell that a fix takes is listed in
+``flow/spares/used.txt`` and then held to its type and place alone; the list is empty in release 1.3. ``make
+check-spares-fails`` moves a spare NAND2's input onto a working net and a working buffer's input onto its output,
+mirrors the NAND2 and moves a spare register's reset onto the working net in a copy of the routed partition, and
+expects the check to fail on all four.
 
 Utilization
 ~~~~~~~~~~~

@@ -53,9 +53,9 @@ def lookup(loads, row, load):
     return row[-1]
 
 
-def leg(found, length):
-    load = WIRE_FF_PER_UM * length * 1e-3 + RECEIVER_PF
-    wire = 0.5 * WIRE_OHM_PER_UM * length * WIRE_FF_PER_UM * length * 1e-6  # ohm * fF = 1e-15 s, in ns
+def leg(found, length, cap_scale=1.0):
+    load = WIRE_FF_PER_UM * cap_scale * length * 1e-3 + RECEIVER_PF
+    wire = 0.5 * WIRE_OHM_PER_UM * length * WIRE_FF_PER_UM * cap_scale * length * 1e-6  # ohm * fF = 1e-15 s, in ns
     delay = max(lookup(loads, values[1], load) for kind, slews, loads, values in found if kind.startswith("cell_"))
     slew = max(lookup(loads, values[1], load) for kind, slews, loads, values in found if kind.endswith("transition"))
     return delay + wire, slew
@@ -63,7 +63,10 @@ def leg(found, length):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--budget-ns", type=float, default=0.5)
+    parser.add_argument("--budget-ns", type=float, default=0.65)
+    parser.add_argument("--cap-scale", type=float, default=1.12, help="sign-off's slow capacitance over the flow's")
+    parser.add_argument("--max-slew-ns", type=float, default=0.9)
+    parser.add_argument("--detour", type=float, default=1.2, help="routed length over the distance between pins")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref",
                                                           "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"))
     args = parser.parse_args()
@@ -71,25 +74,30 @@ def main():
         text = stream.read()
     lengths = [0, 100, 200, 300, 340, 400, 500]
     print(f"spare reach: slow corner, input slew 0.097 ns, wire {WIRE_OHM_PER_UM:.2f} ohm/um and "
-          f"{WIRE_FF_PER_UM:.3f} fF/um, {RECEIVER_PF * 1000:.0f} fF at the far end; leg budget {args.budget_ns} ns")
+          f"{WIRE_FF_PER_UM:.3f} fF/um times {args.cap_scale}, {RECEIVER_PF * 1000:.0f} fF at the far end; "
+          f"leg budget {args.budget_ns} ns of wire, slew at most {args.max_slew_ns} ns")
     print("cell                   " + "".join(f"{length:>11d}" for length in lengths) + "   reach (um)")
     reaches = {}
     for cell in CELLS:
         found = tables(text, cell)
         cells = []
         for length in lengths:
-            delay, slew = leg(found, length)
+            delay, slew = leg(found, length, args.cap_scale)
             cells.append(f"{delay:5.2f}/{slew:4.2f}")
         reach = 0
-        own = leg(found, 0)[0]
-        while reach < 5000 and leg(found, reach + 1)[0] - own <= args.budget_ns:
+        own = leg(found, 0, args.cap_scale)[0]
+        while reach < 5000:
+            delay, slew = leg(found, reach + 1, args.cap_scale)
+            if delay - own > args.budget_ns or slew > args.max_slew_ns:
+                break
             reach += 1
         reaches[cell] = reach
         print(f"{cell:22s} " + "".join(f"{c:>11s}" for c in cells) + f"   {reach:>6d}")
     gates = [cell for cell in CELLS if cell not in LISTED]
     weakest = min((reaches[cell], cell) for cell in gates)
-    print(f"spare reach: delay/slew in ns, the wire's own delay included; the weakest logic gate, {weakest[1]}, "
-          f"reaches {weakest[0]} um with {args.budget_ns} ns of wire")
+    print(f"spare reach: delay/slew in ns by wire length, the wire's own delay included; the weakest logic gate, "
+          f"{weakest[1]}, drives {weakest[0]} um of wire, {weakest[0] / args.detour:.0f} um between pins at a detour "
+          f"of {args.detour}")
     return 0
 
 

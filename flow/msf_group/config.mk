@@ -39,10 +39,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/msf_group/forward.tcl
 
-# Spare-cell groups (flow/spares/cells.mk): register groups over the whole core. Region: name, kind and x1 y1
-# x2 y2 in um.
+# Spare-cell groups (flow/spares/cells.mk): over the core a register group where registers stand and a logic
+# group elsewhere. The grid's lines (232.47 um apart) leave each pin channel between facing macros inside one
+# line, so that the channels' grid cells get groups. Region: name, kind and x1 y1 x2 y2 in um.
 include flow/spares/cells.mk
-export SPARE_REGIONS = {partition register 4.8 3.78 1074.24 1398.6}
+export SPARE_REGIONS = {core area 4.8 3.78 1074.24 1398.6}
 
 # Clock tree: eight sinks a buffer at most, for the fanout limit of 8. The tool
 # layer adds its own options in CTS_TOOL_ARGS.

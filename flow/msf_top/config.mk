@@ -47,14 +47,21 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/msf_top/strip_region.tcl
 export POST_GLOBAL_PLACE_TCL = flow/msf_top/global_place.tcl
 
-# Spare-cell groups (flow/spares/cells.mk): register groups in the top band and the south strip, logic groups along
-# the centre channel and the channel between the partition rows; the west and east margins, which hold the egress
-# port buffers, get none. Regions: name, kind and x1 y1 x2 y2 in um.
+# Spare-cell groups (flow/spares/cells.mk): over the top band, the south strip, the centre channel and the channel
+# between the partition rows a register group where registers stand and a logic group elsewhere; in the west and
+# east margins, which hold the egress port buffers, a register group only where registers stand. Regions: name,
+# kind and x1 y1 x2 y2 in um.
 include flow/spares/cells.mk
-export SPARE_REGIONS = {band register 4.8 3174.76 2254.08 3632.58} \
-	{strip register 4.8 3.78 2254.08 330.0} \
-	{centre_channel logic 1109.44 330.0 1149.44 3174.76} \
-	{row_channel logic 30.4 1732.38 2228.48 1772.38}
+export SPARE_REGIONS = {band area 4.8 3174.76 2254.08 3632.58} \
+	{strip area 4.8 3.78 2254.08 330.0} \
+	{centre_channel area 1109.44 330.0 1149.44 3174.76} \
+	{row_channel area 30.4 1732.38 2228.48 1772.38} \
+	{west_margin margin 4.8 330.0 30.4 3174.76} \
+	{east_margin margin 2228.48 330.0 2254.08 3174.76}
+# Kept for the H-tree, whose buffers are placed at the tree stage: the two tap channels between the outer taps
+# (x 569.92 and 1,688.96 um) and 30 um beyond, and 30 um round the midline at the centre buffer and the root
+export SPARE_KEEPOUT = 539.92 1732.38 1718.96 1772.38 539.92 3174.76 1718.96 3214.76 \
+	1099.44 2443.57 1159.44 2503.57 1099.44 3590.0 1159.44 3632.58
 export POST_RESIZE_TCL = flow/msf_top/port_buffers.tcl
 
 # Clock tree: the H-tree to the taps, then trees on the top's own branches; timing repair after the constraints

@@ -2,17 +2,19 @@
 #
 # Each region of SPARE_REGIONS ({name kind x0 y0 x1 y1}, in um) is cut into the regular grid with the fewest
 # cells each of whose points lies within SPARE_GRID_REACH um of the cell's centre, measured along x and y. A grid
-# cell whose free rows cover SPARE_MIN_ROWS of it gets one group, placed in two
-# adjacent rows at the free sites nearest the centroid of those rows. Free means inside a row and clear of
-# placement blockages, macros with their halos, every fixed cell and every group placed before; the movable
-# cells of global placement are left to the legalizer. A group of kind register holds SPARE_REGISTER_CELLS,
-# one of kind logic SPARE_LOGIC_CELLS (masters, repeated for their counts; a register master is named
-# MASTER:reset or MASTER:noreset). Every input is tied to a tie cell of its own group that takes at most
-# SPARE_TIE_LOADS loads, and no output is connected. Spare registers go on the clock, the scan enable and,
-# with :reset, the level's reset net; their data pin is tied low, RESET_B of :noreset tied high, and the
+# cell whose free rows cover SPARE_MIN_ROWS of it gets one group, placed in two adjacent rows at the free sites
+# nearest the centroid of those rows. Free means inside a row and clear of placement blockages, macros with their
+# halos, every fixed cell, the boxes of SPARE_KEEPOUT and every group placed before; the movable cells of global
+# placement are left to the legalizer. A register group holds SPARE_REGISTER_CELLS, a logic group
+# SPARE_LOGIC_CELLS (masters, repeated for their counts; a register master is named MASTER:reset or
+# MASTER:noreset). A region of kind area takes a register group in a grid cell where registers stand after
+# global placement, within 50 um of the cell, and a logic group elsewhere; one of kind margin takes a register
+# group where registers stand and none elsewhere. Every input is tied to a tie cell of its own group that takes at most SPARE_TIE_LOADS loads,
+# and no output is connected. Spare registers go on the clock, the scan enable and, with :reset, the reset net
+# of the nearest register on the reset tree; their data pin is tied low, RESET_B of :noreset tied high, and the
 # chain stitching that follows puts them into the scan chains by location. The cells are named
-# spare_<group>_<cell>, fixed, and set dont_touch, but for the registers, which the clock tree builder must
-# still connect (flow/spares/protect.tcl marks them once the chains and the tree are built).
+# spare_<group>_<cell>_<n>, fixed, and set dont_touch, but for the registers, which the clock tree builder must
+# still connect (flow/spares/protect.tcl marks them once the level's last repair has run).
 
 # Hook scripts run inside a procedure, so what the procedures below share lives in the namespace spare
 namespace eval ::spare {
@@ -156,46 +158,76 @@ proc spare_reset_net {x y} {
     return $best
 }
 
-# Place one group near (x, y) inside the box; returns the placed cells as {master role x y orient} or {}
+# Place one group near (x, y) inside the box, in two adjacent rows, or in more where the free rows are narrow;
+# returns the placed cells as {master role x y orient}, or {} where the box has no room
 proc spare_place {cells x y box} {
+    foreach count {2 3 4 6} {
+        set placed [spare_place_rows $cells $x $y $box $count]
+        if {$placed ne {}} {
+            return $placed
+        }
+    }
+    return {}
+}
+
+proc spare_place_rows {cells x y box count} {
     set rows $::spare::rows
     set row_height $::spare::row_height
     lassign $box bx0 by0 bx1 by1
-    # Split the cells into two rows of about equal width, the widest first
+    # Split the cells into rows of about equal width, the widest first
     set order [lsort -decreasing -integer -index 1 [lmap cell $cells {list $cell [[lindex $cell 0] getWidth]}]]
-    set lines {{} {}}
-    set widths {0 0}
+    set lines [lrepeat $count {}]
+    set widths [lrepeat $count 0]
     foreach entry $order {
-        set line [expr {[lindex $widths 0] <= [lindex $widths 1] ? 0 : 1}]
+        set line [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
         lset lines $line [concat [lindex $lines $line] [list [lindex $entry 0]]]
         lset widths $line [expr {[lindex $widths $line] + [lindex $entry 1]}]
     }
-    set width [expr {max([lindex $widths 0], [lindex $widths 1])}]
+    set width [tcl::mathfunc::max {*}$widths]
     set best {}
     set best_distance inf
     foreach lower [lsort -integer [dict keys $rows]] {
-        set upper [expr {$lower + $row_height}]
-        if {![dict exists $rows $upper] || $lower < $by0 || $upper + $row_height > $by1} {
+        set top [expr {$lower + $count * $row_height}]
+        if {$lower < $by0 || $top > $by1} {
             continue
         }
-        set dy [expr {abs($lower + $row_height - $y)}]
+        set dy [expr {abs(($lower + $top) / 2 - $y)}]
         if {$dy >= $best_distance} {
             continue
         }
-        set spans [spare_intersect [spare_free $lower $bx0 $bx1] [spare_free $upper $bx0 $bx1]]
+        set spans [spare_free $lower $bx0 $bx1]
+        for {set line 1} {$line < $count && $spans ne {}} {incr line} {
+            set row_y [expr {$lower + $line * $row_height}]
+            if {![dict exists $rows $row_y]} {
+                set spans {}
+                break
+            }
+            set spans [spare_intersect $spans [spare_free $row_y $bx0 $bx1]]
+        }
         foreach span $spans {
             lassign $span x0 x1
-            set segment [spare_segment $lower $x0]
-            set upper_segment [spare_segment $upper $x0]
-            if {$segment eq {} || $upper_segment eq {}} {
+            # Every row of the group must share the site grid of the lowest
+            set grid {}
+            set aligned 1
+            for {set line 0} {$line < $count} {incr line} {
+                set segment [spare_segment [expr {$lower + $line * $row_height}] $x0]
+                if {$segment eq {}} {
+                    set aligned 0
+                    break
+                }
+                lassign $segment origin step
+                if {$grid eq {}} {
+                    set grid [list $origin $step]
+                } elseif {$step != [lindex $grid 1] || ($origin - [lindex $grid 0]) % $step != 0} {
+                    set aligned 0
+                    break
+                }
+            }
+            if {!$aligned} {
                 continue
             }
-            lassign $segment origin step
-            lassign $upper_segment upper_origin upper_step
-            if {$upper_step != $step || ($upper_origin - $origin) % $step != 0} {
-                continue
-            }
-            # Leftmost site that keeps the group's centre nearest x, on the site grid of both rows
+            lassign $grid origin step
+            # Leftmost site that keeps the group's centre nearest x
             set want [expr {$x - $width / 2}]
             set start [expr {max($x0, min($want, $x1 - $width))}]
             set start [expr {$origin + int(ceil(double($start - $origin) / $step)) * $step}]
@@ -214,7 +246,7 @@ proc spare_place {cells x y box} {
     }
     lassign $best lower start
     set placed {}
-    foreach line {0 1} {
+    for {set line 0} {$line < $count} {incr line} {
         set row_y [expr {$lower + $line * $row_height}]
         set orient [lindex [spare_segment $row_y $start] 2]
         set cursor $start
@@ -223,7 +255,7 @@ proc spare_place {cells x y box} {
             incr cursor [[lindex $cell 0] getWidth]
         }
     }
-    spare_block $start $lower [expr {$start + $width}] [expr {$lower + 2 * $row_height}]
+    spare_block $start $lower [expr {$start + $width}] [expr {$lower + $count * $row_height}]
     return $placed
 }
 
@@ -282,6 +314,12 @@ proc ::spare::insert {} {
     }
     set row_height $::spare::row_height
 
+    # Sites kept for cells that come later at planned places (the top's H-tree buffers), x1 y1 x2 y2 in um
+    if {[info exists ::env(SPARE_KEEPOUT)]} {
+        foreach {x0 y0 x1 y1} $::env(SPARE_KEEPOUT) {
+            spare_block [spare_dbu $x0] [spare_dbu $y0] [spare_dbu $x1] [spare_dbu $y1]
+        }
+    }
     foreach blockage [$block getBlockages] {
         if {[$blockage isSoft]} {
             continue
@@ -370,38 +408,51 @@ proc ::spare::insert {} {
     set summary [dict create]
     set area 0.0
     set report {}
-    foreach region $::env(SPARE_REGIONS) {
-        lassign $region name kind x0 y0 x1 y1
-        if {![dict exists $contents $kind]} {
-            error "spare cells: region $name has kind $kind, not register or logic"
-        }
-        set cells [dict get $contents $kind]
-        # Tie cells join each group's row: reserve their width by placing the group with them
+    # Footprint of each kind of group, its tie cells included: one tie-low cell for every seven inputs, one
+    # tie-high cell for every seven RESET_B pins of registers without reset
+    set footprints [dict create]
+    dict for {contents_kind cells} $contents {
         set inputs 0
         set highs 0
         foreach cell $cells {
             lassign $cell master role
             foreach mterm [$master getMTerms] {
-                if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-                    if {$role ne "" && [$mterm getName] in {CLK SCE SCD}} {
-                        continue
-                    }
-                    if {$role eq "reset" && [$mterm getName] eq "RESET_B"} {
-                        continue
-                    }
-                    if {$role eq "noreset" && [$mterm getName] eq "RESET_B"} {
-                        incr highs
-                        continue
-                    }
-                    incr inputs
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+                    continue
                 }
+                if {$role ne "" && [$mterm getName] in {CLK SCE SCD}} {
+                    continue
+                }
+                if {$role eq "reset" && [$mterm getName] eq "RESET_B"} {
+                    continue
+                }
+                if {$role eq "noreset" && [$mterm getName] eq "RESET_B"} {
+                    incr highs
+                    continue
+                }
+                incr inputs
             }
         }
         set lows [expr {int(ceil(double($inputs) / $::spare::tie_loads))}]
         set highs [expr {int(ceil(double($highs) / $::spare::tie_loads))}]
         set ties [concat [lrepeat $lows [list $::spare::tielo tie]] [lrepeat $highs [list $::spare::tiehi tie]]]
-        set footprint [concat $cells $ties]
+        dict set footprints $contents_kind [concat $cells $ties]
+    }
 
+    # Places of the level's registers after global placement, for the channels and margins
+    set register_places {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" &&
+            ![string match spare_* [$inst getName]]} {
+            lappend register_places [$inst getLocation]
+        }
+    }
+
+    foreach region $::env(SPARE_REGIONS) {
+        lassign $region name kind x0 y0 x1 y1
+        if {$kind ni {area margin}} {
+            error "spare cells: region $name has kind $kind, not area or margin"
+        }
         set rx0 [spare_dbu $x0]
         set ry0 [spare_dbu $y0]
         set rx1 [spare_dbu $x1]
@@ -439,9 +490,27 @@ proc ::spare::insert {} {
                               [expr {100 * $share}]]
                     continue
                 }
+                # Registers within 50 um of the cell count as its own: global placement leaves some over a macro's
+                # edge, and legalizing brings them into the nearest rows
+                set near [spare_dbu 50]
+                set held 0
+                foreach place $register_places {
+                    lassign $place px py
+                    if {$px >= $cx0 - $near && $px < $cx1 + $near && $py >= $cy0 - $near && $py < $cy1 + $near} {
+                        incr held
+                    }
+                }
+                if {$held > 0} {
+                    set group_kind register
+                } elseif {$kind eq "area"} {
+                    set group_kind logic
+                } else {
+                    puts [format "spare cells: %s cell %d,%d left without a group, no register" $name $i $j]
+                    continue
+                }
                 set tx [expr {round($sum_x / $free)}]
                 set ty [expr {round($sum_y / $free)}]
-                set placed [spare_place $footprint $tx $ty [list $cx0 $cy0 $cx1 $cy1]]
+                set placed [spare_place [dict get $footprints $group_kind] $tx $ty [list $cx0 $cy0 $cx1 $cy1]]
                 if {$placed eq {}} {
                     error "spare cells: no room for a group in $name cell $i,$j"
                 }
@@ -523,7 +592,7 @@ proc ::spare::insert {} {
                     }
                 }
                 puts [format "spare cells: group %03d (%s, %s cell %d,%d) at %.2f %.2f um, %d cells, %.0f%% free rows" \
-                          $group $kind $name $i $j [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}] \
+                          $group $group_kind $name $i $j [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}] \
                           [llength $created] [expr {100 * $share}]]
                 incr group
             }
