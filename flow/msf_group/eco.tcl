@@ -265,9 +265,17 @@ dict for {name sinks} $slow_sinks {
 }
 puts "eco: $cut nets cut halfway along their routes"
 
+# A margin of 10%: with 5%, sign-off read a scan enable leaf of the spare-cell layout at 1.008 ns, over the limit
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 10 -cap_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Hold again at sign-off's via resistance, in function and shift mode, on the ends that miss: the second round's
+# buffers and sizes left a scan input of the spare-cell layout 0.015 ns short at sign-off
+repair_timing -hold -hold_margin 0.02 -hold_missed_only
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 0.02 -hold_missed_only
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Buffer beside its pin each input port that drives a long wire itself. The
 # partition's timing views lump a port's wire into the pin's capacitance, which
