@@ -225,10 +225,10 @@ handoff-readback:
 		|| failed="$$failed paths"; \
 	python3 scripts/check_spares.py --level msf_group --def $(GROUP_FINAL)/6_final.def $(addprefix --lef ,$(GROUP_LEFS)) \
 		--inserted $(GROUP_SPARES_INSERTED) --report $(HANDOFF)/msf_group/msf_group_spares.csv --reach $(SPARE_REACH) \
-		--tie-loads $(SPARE_TIE_LOADS) || failed="$$failed spares:msf_group"; \
+		--tie-loads $(SPARE_TIE_LOADS) --used flow/spares/used.txt || failed="$$failed spares:msf_group"; \
 	python3 scripts/check_spares.py --level msf_top --def $(TOP_RESULTS)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
 		--inserted $(TOP_SPARES_INSERTED) --report $(HANDOFF)/msf_top/msf_top_spares.csv --reach $(SPARE_REACH) \
-		--tie-loads $(SPARE_TIE_LOADS) || failed="$$failed spares:msf_top"; \
+		--tie-loads $(SPARE_TIE_LOADS) --used flow/spares/used.txt || failed="$$failed spares:msf_top"; \
 	if [ -n "$$failed" ]; then echo "handoff readback: failed:$$failed"; exit 1; fi; \
 	echo "handoff readback: every view read back"
 

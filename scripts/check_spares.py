@@ -6,13 +6,16 @@ spare-cell report written from the database (scripts/spare_report.tcl), and fail
 
 - the report and the DEF hold the same spare cells, each as the insertion placed it: same type, place and
   orientation, FIXED, and dont_touch in the database;
+- a cell named in --used (taken by a fix) is held to its type and place alone;
 - every input of a spare gate is tied to a tie cell of its own group, and every tie cell drives only spare inputs
   of its own group, at most --tie-loads of them;
 - no output of a spare gate drives a load;
 - each spare register is on the clock tree (CLK on a clock net), on the scan enable (SCE traced back through
   buffers to the scan_en port), in a scan chain (SCD driven, through buffers, by a scan flop, a lockup latch or a
-  scan_in port, and Q reaching, through buffers, only scan inputs, lockup latches or chain ends), with D tied low
-  in its group and RESET_B on the reset tree (reg_reset) or tied high in its group (reg_noreset);
+  scan_in port or a partition's scan_out, and Q reaching, through buffers, only scan inputs, lockup latches, a
+  partition's scan_in or chain ends), with D tied low
+  in its group and RESET_B on the reset tree (reg_reset: traced back through buffers to the root of the working
+  registers' resets) or tied high in its group (reg_noreset);
 - every register of the level lies within --reach um (Manhattan, between cell origins) of a spare register.
 """
 import argparse
@@ -23,9 +26,11 @@ import sys
 SPARE = re.compile(r"^spare_(\d+)_")
 BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w*$")
+FLOW_REGISTER = re.compile(r"^sg13g2_s?df\w*$")
 FLOP = re.compile(r"^sg13g2_s?df\w*$")
 LOCKUP = re.compile(r"^sg13g2_dllrq\w*$")
 TIE = {"sg13g2_tielo": ("L_LO", "lo"), "sg13g2_tiehi": ("L_HI", "hi")}
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S", "R90": "W", "MXR90": "FW", "MYR90": "FE", "R270": "E"}
 
 
 def section(text, name):
@@ -86,6 +91,7 @@ def main():
     parser.add_argument("--report", required=True, help="spare report from the database")
     parser.add_argument("--reach", type=float, required=True, help="um from every register to a spare register")
     parser.add_argument("--tie-loads", type=int, default=7)
+    parser.add_argument("--used", help="file naming the spare cells that fixes have taken, one a line")
     args = parser.parse_args()
 
     components, nets, clock_nets = read_def(args.def_path)
@@ -95,6 +101,10 @@ def main():
     def direction(inst, pin):
         master = components[inst][0] if inst in components else None
         return directions.get(master, {}).get(pin, ("INOUT", "SIGNAL"))
+
+    # Hardened blocks, whose scan ports carry the chains through them
+    blocks = {master for master, *_ in components.values() if master in directions and
+              not master.startswith("sg13g2_") and not master.startswith("RM_")}
 
     # Net of each instance pin
     pin_net = {}
@@ -138,6 +148,21 @@ def main():
             ends.append((inst, pin))
         return ends
 
+    # Roots of the working registers' resets, through buffers: a spare register with reset must share one
+    reset_roots = {}
+    for inst, (master, *_) in components.items():
+        if FLOW_REGISTER.match(master) and not SPARE.match(unescape(inst)) and (inst, "RESET_B") in pin_net:
+            root = trace_back(pin_net[(inst, "RESET_B")])
+            if root and master_of(root[0]) not in TIE:
+                reset_roots[root] = reset_roots.get(root, 0) + 1
+    reset_roots = {root for root, count in reset_roots.items() if count >= 16}
+
+    # Spare cells that fixes have taken, held to their type and place alone
+    used = set()
+    if args.used:
+        with open(args.used) as stream:
+            used = {line.split("#")[0].strip() for line in stream} - {""}
+
     # The same cells in the insertion's list, the report and the DEF, unchanged
     with open(args.inserted) as stream:
         inserted = {row["name"]: row for row in csv.DictReader(stream)}
@@ -158,6 +183,8 @@ def main():
             faults.append(f"{name} is {master}, inserted as {plan['type']}, reported as {report[name]['type']}")
         if abs(x - float(plan["x_um"])) > 0.001 or abs(y - float(plan["y_um"])) > 0.001:
             faults.append(f"{name} at {x:.3f} {y:.3f} um, inserted at {plan['x_um']} {plan['y_um']}")
+        if DEF_ORIENT.get(plan["orient"], plan["orient"]) != orient:
+            faults.append(f"{name} is oriented {orient}, inserted {plan['orient']}")
         if status != "FIXED" or report[name]["placement"] != "FIRM":
             faults.append(f"{name} is {status} in the DEF and {report[name]['placement']} in the database, not fixed")
         if report[name]["dont_touch"] != "1":
@@ -169,6 +196,8 @@ def main():
     for name in sorted(in_def):
         inst = in_def[name]
         master = components[inst][0]
+        if name in used:
+            continue
         group = SPARE.match(name).group(1)
         pins = directions.get(master)
         if pins is None:
@@ -215,10 +244,11 @@ def main():
                     origin = trace_back(net)
                     origin_master = master_of(origin[0]) if origin and origin[0] != "PIN" else ""
                     if origin is None or not (SCAN_FLOP.match(origin_master) or LOCKUP.match(origin_master) or
-                                              (origin[0] == "PIN" and origin[1].startswith("scan_in"))):
+                                              (origin[0] == "PIN" and origin[1].startswith("scan_in")) or
+                                              (origin_master in blocks and origin[1].startswith("scan_out"))):
                         faults.append(f"{name}/SCD on {net}, not driven by a scan chain")
                 elif register and pin == "RESET_B" and role == "reset":
-                    if source is None or source_master in TIE:
+                    if source is None or source_master in TIE or trace_back(net) not in reset_roots:
                         faults.append(f"{name}/RESET_B on {net}, not on the reset tree")
                 elif register and pin == "RESET_B" and role == "noreset":
                     if polarity != "hi":
@@ -235,6 +265,7 @@ def main():
                     ends = trace_forward(net, (inst, pin)) if net else []
                     wrong = [f"{unescape(i)}/{p}" for i, p in ends
                              if not ((p == "SCD" and SCAN_FLOP.match(master_of(i))) or
+                                     (master_of(i) in blocks and p.startswith("scan_in")) or
                                      (p == "D" and LOCKUP.match(master_of(i))) or
                                      (i == "PIN" and p.startswith("scan_out")))]
                     if not ends or wrong:
@@ -260,12 +291,27 @@ def main():
         faults.append(f"register {farthest[1]} lies {farthest[0]:.0f} um from the nearest spare register, "
                       f"over {args.reach:.0f} um")
 
+    # The farthest working cell from any group, given for the record
+    group_places = {}
+    for name in in_def:
+        group_places.setdefault(SPARE.match(name).group(1), (components[in_def[name]][2], components[in_def[name]][3]))
+    farthest_cell = (0.0, "")
+    for inst, (master, status, x, y, orient) in components.items():
+        if SPARE.match(unescape(inst)) or not master.startswith("sg13g2_") or master.startswith(("sg13g2_fill",
+                                                                                                 "sg13g2_decap")):
+            continue
+        distance = min((abs(x - gx) + abs(y - gy) for gx, gy in group_places.values()), default=float("inf"))
+        if distance > farthest_cell[0]:
+            farthest_cell = (distance, unescape(inst))
+
     groups = {SPARE.match(name).group(1) for name in in_def}
     print(f"check spares {args.level}: {len(in_def)} spare cells in {len(groups)} groups, {counts['registers']} registers, "
           f"{counts['gate inputs tied']} gate inputs tied, {counts['gate outputs open']} gate outputs open, "
           f"{counts['tie loads']} tie loads")
     print(f"check spares {args.level}: the farthest of {functional} registers, {farthest[1]}, lies "
           f"{farthest[0]:.0f} um from a spare register (reach {args.reach:.0f} um)")
+    print(f"check spares {args.level}: the farthest working cell, {farthest_cell[1]}, lies {farthest_cell[0]:.0f} um "
+          f"from a group (not judged); {len(used)} spare cells taken by fixes")
     for fault in faults[:40]:
         print(f"check spares {args.level}: {fault}")
     if len(faults) > 40:

@@ -17,7 +17,8 @@ spare_check = mkdir -p $(SPARES) && \
 		>$(SPARES)/$(1)_report.log 2>&1 && grep "^spare report" $(SPARES)/$(1)_report.log \
 		|| { tail -5 $(SPARES)/$(1)_report.log; false; } && \
 	python3 scripts/check_spares.py --level $(1) --def $(3) $(addprefix --lef ,$(5)) --inserted $(4) \
-		--report $(SPARES)/$(1)_spares.csv --reach $(SPARE_REACH) --tie-loads $(SPARE_TIE_LOADS)
+		--report $(SPARES)/$(1)_spares.csv --reach $(SPARE_REACH) --tie-loads $(SPARE_TIE_LOADS) \
+		--used flow/spares/used.txt
 
 spares-group:
 	$(call spare_check,msf_group,$(GROUP_FINAL)/6_final.odb,$(GROUP_FINAL)/6_final.def,$(GROUP_SPARES_INSERTED),$(GROUP_LEFS))
@@ -26,7 +27,8 @@ spares-top:
 	$(call spare_check,msf_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.def,$(TOP_SPARES_INSERTED),$(TOP_LEFS))
 
 # The check must fail on a copy of the routed partition in which one spare gate's input is moved from its tie cell
-# onto a working net, and a working cell's input is moved onto that gate's open output, naming both
+# onto a working net, a working cell's input onto that gate's open output, the gate is mirrored and a spare
+# register's reset is moved onto the working net, naming all four
 SPARE_CASE = $(BUILD)/spare_misuse
 
 check-spares-fails: spares-group
@@ -35,10 +37,10 @@ check-spares-fails: spares-group
 	cat $(SPARE_CASE)/case.txt
 	python3 scripts/check_spares.py --level msf_group --def $(SPARE_CASE)/misuse.def $(addprefix --lef ,$(GROUP_LEFS)) \
 		--inserted $(GROUP_SPARES_INSERTED) --report $(SPARES)/msf_group_spares.csv --reach $(SPARE_REACH) \
-		--tie-loads $(SPARE_TIE_LOADS) >$(SPARE_CASE)/check.txt; \
+		--tie-loads $(SPARE_TIE_LOADS) --used flow/spares/used.txt >$(SPARE_CASE)/check.txt; \
 		status=$$?; cat $(SPARE_CASE)/check.txt; test $$status -eq 1
 	sed -n 's/^expect: //p' $(SPARE_CASE)/case.txt >$(SPARE_CASE)/expected.txt
-	test $$(wc -l <$(SPARE_CASE)/expected.txt) -eq 3
+	test $$(wc -l <$(SPARE_CASE)/expected.txt) -eq 5
 	while read -r line; do grep -qE "$$line" $(SPARE_CASE)/check.txt || { echo "missing: $$line"; exit 1; }; done \
 		<$(SPARE_CASE)/expected.txt
 

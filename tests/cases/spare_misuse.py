@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Bad input for the spare-cell check: a copy of a routed DEF in which the first spare NAND2's input A is moved
-from its tie cell onto a working register's output net, and a working cell's input is moved onto that NAND2's open
-output. Prints the check's lines that must follow, as 'expect: REGEX'.
+from its tie cell onto a working register's output net, a working buffer's input is moved onto that NAND2's open
+output, the NAND2 is mirrored, and the first spare register with reset takes its RESET_B from the same working net.
+Prints the check's lines that must follow, as 'expect: REGEX'.
 
     python3 tests/cases/spare_misuse.py ROUTED.def OUT.def
 """
@@ -51,13 +52,35 @@ def main():
     else:
         sys.exit("spare misuse: no working buffer input found")
 
+    # The first spare register with reset takes its reset from the working net
+    registers = sorted(re.findall(r"^\s+- (spare_\d+_reg_reset_\d+) ", components, re.M))
+    if not registers:
+        sys.exit("spare misuse: no spare register with reset in the DEF")
+    register = registers[0]
+    reset_pin = f"( {register} RESET_B )"
+    if reset_pin not in nets:
+        sys.exit(f"spare misuse: {register} RESET_B is on no net")
+    nets = nets.replace(reset_pin, "", 1)
+    found = re.search(r"^(\s+- " + re.escape(driven) + r" )", nets, re.M)
+    nets = nets[:found.end()] + f"{reset_pin} " + nets[found.end():]
+
+    # Mirror the NAND2
+    mirror = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+    placed = re.search(r"(- " + re.escape(gate) + r" \S+ \+ FIXED \( -?\d+ -?\d+ \) )(\S+)", text)
+    text = text[:placed.start(2)] + mirror[placed.group(2)] + text[placed.end(2):]
+    start = re.search(r"^NETS (\d+) ;", text, re.M)
+    end = text.index("\nEND NETS", start.end())
+
     count = int(start.group(1)) + 1
     text = text[:start.start()] + f"NETS {count} ;" + nets + text[end:]
     with open(target, "w") as stream:
         stream.write(text)
-    print(f"spare misuse: {gate}/A moved onto {driven}, {buffer}/A moved onto {gate}/Y")
+    print(f"spare misuse: {gate}/A moved onto {driven}, {buffer}/A moved onto {gate}/Y, {gate} mirrored, "
+          f"{register}/RESET_B moved onto {driven}")
     print(f"expect: ^check spares msf_group: {gate}/A on {re.escape(driven)}, not tied to a tie cell")
     print(f"expect: ^check spares msf_group: {gate}/Y drives ")
+    print(f"expect: ^check spares msf_group: {register}/RESET_B on {re.escape(driven)}, not on the reset tree")
+    print(f"expect: ^check spares msf_group: {gate} is oriented ")
     print("expect: ^check spares msf_group: FAIL")
     return 0
 
