@@ -6,7 +6,10 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. A second review of the plan added cases S1 to S4.
 Release 1.2's table check was reviewed the same way, against the requirements,
 its specification and its ECO plan (run record r27): cases E1 and E2 are that
-review's, and E3 to E6 were found while the ECO was built and timed. Each
+review's, and E3 to E6 were found while the ECO was built and timed. Release
+1.3's spare-cell plan was reviewed by someone who had no part in it, against
+the requirements, the specification and the plan, on trial layouts: cases P1
+to P9 are that review's. Each
 row gives the failing case, its severity, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument (see
 ``design.json``).
@@ -203,3 +206,88 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - The ECO's hold repair times ``scan_en`` and ``rst_n`` in capture mode
        from the mean clock arrival, as sign-off does, with 0.03 ns in hand.
      - slack at sign-off (r28)
+   * - P1
+     - The top's H-tree buffers are placed at planned sites at the tree stage,
+       after the spare cells: ``htree_south`` and ``htree_strip`` landed on
+       the fixed logic group at the midline of the row channel, and the tree
+       stage stopped on two overlaps (DPL-0033).
+     - high
+     - The insertion keeps out of the tap channels between the outer taps and
+       of the midline buffers' sites (``SPARE_KEEPOUT``). The middle of the
+       row channel then has no group; its cells are buffers and repeaters of
+       the tree and the partitions' pins.
+     - the top's tree stage (r30); ``make spares-top``
+   * - P2
+     - The top has registers outside the band and the strip: release 1.2's
+       and the first trial's placers put up to 67 registers in the centre
+       channel and 15 in the west margin, up to 1,350 um from a spare
+       register, so ``make spares-top`` failed on the first build.
+     - high
+     - A grid cell takes a register group wherever registers stand within
+       50 um of it after global placement, in the channels and margins too.
+     - ``make spares-top``, every register within 280 um (r30)
+   * - P3
+     - The partition's pin channel between banks 0 and 1 had no group: the
+       grid's line boundary cut its rows into slivers under the 15% rule, and
+       the groups of the line went north of bank 0. The check measured
+       registers only, and none stands there.
+     - medium
+     - The grid has six lines, each pin channel inside one; the channels get
+       logic groups. The check gives the farthest working cell from a group
+       (252 um in the partition in r30), without judging it; a measure along
+       legal paths round the macros was not written.
+     - ``make spares-group`` (r30)
+   * - P4
+     - Spare registers in grid cells without working registers drag the scan
+       chains to them: four spare outputs carried 3,417 um of scan wire in the
+       first trial, and a fix that loads such an output pays for that wire.
+     - medium
+     - Register groups stand only where registers stand; elsewhere a logic
+       group. The length of a spare register's scan output is not bounded by
+       a check.
+     - r30, spare output lengths in the trial
+   * - P5
+     - Release 1.2's own change cannot be built from the spare cells: 13 of
+       its 84 registers and 14 of its 92 XOR2 had a spare within 300 um.
+     - medium
+     - The plan states that a group serves a fix of a few cells and that a
+       change of release 1.2's size needs a new placement.
+     - ``doc/floorplan.rst``, Spare cells
+   * - P6
+     - The first reach, 300 um, rested on the flow's wire capacitance and the
+       kit's 2.5 ns slew limit: at sign-off's slow capacitance a NOR2 or XOR2
+       leg of 300 um costs 0.55 ns, and its slew breaks the design's 1.0 ns
+       limit with the flow's allowance for sign-off.
+     - medium
+     - The reach is derived from the slack that 91% and 98% of the register
+       inputs have, at 1.12 times the capacitance, a 0.9 ns slew and a detour
+       of 1.2: 280 um between pins.
+     - ``scripts/spare_reach.py``; ``make spares-group spares-top``
+   * - P7
+     - The spare-cell check passed a spare register's reset moved onto a
+       working data net and a mirrored spare gate, and would fail after the
+       first real fix, with nothing to record which spare cells a fix took.
+     - medium
+     - The reset is traced back to the root of the working registers' resets,
+       the orientation is compared, and ``flow/spares/used.txt`` lists spare
+       cells taken by fixes, which are then held to type and place alone.
+     - ``make check-spares-fails`` (four faults)
+   * - P8
+     - The flow's antenna diodes stand only on nets from input ports and
+       partition pins, so the group's diode helps a fix only on such a net,
+       and only beside the pin.
+     - low
+     - The integration notes say so; a fix wire into a spare gate keeps to
+       the kit's ratio by its own length (about 240 um into a NAND2, NOR2 or
+       inverter input on one layer) or by a jump to a higher layer.
+     - ``doc/integration.rst``, Spare cells
+   * - P9
+     - With the spare cells counted, the routed partition has 0.24 points
+       left below the 64.5% ceiling of the utilization window, and a group's
+       reset net can already hold eight loads, so the register without reset
+       cannot take it without breaking the fanout limit.
+     - low
+     - The window judges the cells that serve the function, and the spare
+       cells' share is printed beside it. A fix that gives the register
+       without reset a reset takes it through the group's ``buf_2``.
+     - ``make floorplan-group-routed``

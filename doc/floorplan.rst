@@ -171,6 +171,16 @@ die height                             3,636.36      960 rows of core
 north row at y = 1,772.38 um. Top rows are cut only 2 um around the partitions,
 so that the 40 um channels keep their rows.
 
+Soft placement blockages cover the centre channel between the strip and the
+band and the channel between the partition rows
+(``flow/msf_top/strip_region.tcl``), so that global placement leaves them to the
+H-tree, the repeaters that repair adds later and the spare cells. Without them
+the placer pulled 60 of the lookup's table-check registers into the centre
+channel, whose vertical tracks their clock branches overflowed at global
+routing, and with the centre channel alone blocked it put 42 of them into the
+other channel, where the strip's tree reached them through a 930 um wire (run
+record r30).
+
 The two table SRAMs of ``msf_lookup`` stand R0, pins down toward the lookup logic
 and the band registers, either side of the centre channel's line with 80 um
 between them, their lower edges at y = 3,341.24 um. Rows are kept 20 um from
@@ -415,8 +425,7 @@ west and east margins            25.60 x 2,844.76      1 x 6       register wher
 
 The band region takes in the 40 um channel above the north partitions. The top's H-tree buffers are placed at the
 tree stage, after the spare cells, at planned sites in the two tap channels and on the midline, so the insertion
-keeps out of those sites (``SPARE_KEEPOUT`` in ``flow/msf_top/config.mk``: the tap channels from 30 um west of the
-western taps to 30 um east of the eastern ones, and 30 um round the centre and root buffers). The partition's grid
+keeps 20 um and two rows clear round each of those sites (``SPARE_KEEPOUT`` in ``flow/msf_top/config.mk``). The partition's grid
 lines, 232.47 um apart, leave each pin channel between facing macros inside one line, so that the channels get
 groups. The groups' count, area and share of the standard cells in the release are given in its run record.
 
@@ -425,9 +434,12 @@ Placement
 
 ``flow/spares/insert.tcl`` runs at the end of the hook after global placement, before the scan chains are
 stitched and before the clock tree. It finds the free space by query of the database: the rows, less hard
-placement blockages, macros with their halos, every fixed cell and the groups placed before. A group takes two
-adjacent rows at the free sites nearest the centroid of the grid cell's free rows; the movable cells of global
-placement are left to the legalizer, which places around the group. Each cell is fixed and named
+placement blockages, macros with their halos, every fixed cell, the H-tree's sites and the groups placed before.
+A register group takes two adjacent rows at the free sites nearest the middle of the spread of the grid cell's
+registers, so that its registers share their clock branches and chains and reach the outermost of them; a logic
+group those nearest the centroid of the cell's free rows. A register that global placement leaves over a macro is
+counted beyond the macro's nearest edge, where legalizing puts it. Where the free rows are narrow (the top's 25.6 um margins) a group takes up to six rows. The
+movable cells of global placement are left to the legalizer, which places around the group. Each cell is fixed and named
 ``spare_<group>_<cell>_<n>`` (``spare_007_reg_reset_0``, ``spare_007_nor2_1``, ``spare_007_tielo_2``), so that
 a query or a later ``[frozen]`` except finds them by ``spare_*``. The gates are set dont_touch at once, so that
 no repair, buffer removal or fill step removes, moves or resizes them. The registers are set dont_touch by

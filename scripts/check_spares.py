@@ -127,7 +127,7 @@ def main():
     def trace_back(net, depth=0):
         """The first driver behind a net that is not a buffer, inverter or delay cell."""
         found = driver(net)
-        if found is None or depth > 40:
+        if found is None or depth > 400:
             return found
         inst, pin = found
         if inst != "PIN" and BUFFER.match(master_of(inst)):
@@ -140,7 +140,7 @@ def main():
         """The loads behind a net, through buffers, inverters and delay cells."""
         ends = []
         for inst, pin in loads(net, source):
-            if inst != "PIN" and BUFFER.match(master_of(inst)) and depth < 40:
+            if inst != "PIN" and BUFFER.match(master_of(inst)) and depth < 400:
                 outputs = [p for p, (d, use) in directions.get(master_of(inst), {}).items() if d == "OUTPUT"]
                 if len(outputs) == 1 and (inst, outputs[0]) in pin_net:
                     ends += trace_forward(pin_net[(inst, outputs[0])], (inst, outputs[0]), depth + 1)

@@ -58,10 +58,15 @@ export SPARE_REGIONS = {band area 4.8 3174.76 2254.08 3632.58} \
 	{row_channel area 30.4 1732.38 2228.48 1772.38} \
 	{west_margin margin 4.8 330.0 30.4 3174.76} \
 	{east_margin margin 2228.48 330.0 2254.08 3174.76}
-# Kept for the H-tree, whose buffers are placed at the tree stage: the two tap channels between the outer taps
-# (x 569.92 and 1,688.96 um) and 30 um beyond, and 30 um round the midline at the centre buffer and the root
-export SPARE_KEEPOUT = 539.92 1732.38 1718.96 1772.38 539.92 3174.76 1718.96 3214.76 \
-	1099.44 2443.57 1159.44 2503.57 1099.44 3590.0 1159.44 3632.58
+# Kept for the H-tree's buffers, which the tree stage places at planned sites after the spare cells: 20 um either
+# side of each buffer and two rows above and below, x1 y1 x2 y2 in um (root, centre, the branch and side buffers,
+# then the runs' repeaters and the taps in the north and south tap channels)
+export SPARE_KEEPOUT = 1103.20 3621.24 1155.20 3632.58  1103.20 2464.56 1155.20 2483.46 \
+	1103.20 3186.54 1168.16 3205.44  1103.20 1742.58 1168.16 1761.48 \
+	823.36 3186.54 875.36 3205.44  823.36 1742.58 875.36 1761.48 \
+	1383.04 3186.54 1435.04 3205.44  1383.04 1742.58 1435.04 1761.48 \
+	546.40 3186.54 592.64 3205.44  546.40 1742.58 592.64 1761.48 \
+	1665.76 3186.54 1712.00 3205.44  1665.76 1742.58 1712.00 1761.48
 export POST_RESIZE_TCL = flow/msf_top/port_buffers.tcl
 
 # Clock tree: the H-tree to the taps, then trees on the top's own branches; timing repair after the constraints

@@ -3,7 +3,8 @@
 # Each region of SPARE_REGIONS ({name kind x0 y0 x1 y1}, in um) is cut into the regular grid with the fewest
 # cells each of whose points lies within SPARE_GRID_REACH um of the cell's centre, measured along x and y. A grid
 # cell whose free rows cover SPARE_MIN_ROWS of it gets one group, placed in two adjacent rows at the free sites
-# nearest the centroid of those rows. Free means inside a row and clear of placement blockages, macros with their
+# nearest the middle of the spread of the cell's registers (a register group) or the centroid of its free rows
+# (a logic group). Free means inside a row and clear of placement blockages, macros with their
 # halos, every fixed cell, the boxes of SPARE_KEEPOUT and every group placed before; the movable cells of global
 # placement are left to the legalizer. A register group holds SPARE_REGISTER_CELLS, a logic group
 # SPARE_LOGIC_CELLS (masters, repeated for their counts; a register master is named MASTER:reset or
@@ -439,14 +440,36 @@ proc ::spare::insert {} {
         dict set footprints $contents_kind [concat $cells $ties]
     }
 
-    # Places of the level's registers after global placement, for the channels and margins
-    set register_places {}
+    # Places of the level's registers after global placement. Global placement leaves some over a macro, and
+    # legalizing moves those to the nearest rows beyond its nearest edge, so they are counted there.
+    set macro_boxes {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" &&
-            ![string match spare_* [$inst getName]]} {
-            lappend register_places [$inst getLocation]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set register_places {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL" ||
+            [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] px py
+        foreach box $macro_boxes {
+            lassign $box mx0 my0 mx1 my1
+            if {$px > $mx0 && $px < $mx1 && $py > $my0 && $py < $my1} {
+                set edges [list [list [expr {$px - $mx0}] [expr {$mx0 - 1}] $py] [list [expr {$mx1 - $px}] [expr {$mx1 + 1}] $py] \
+                               [list [expr {$py - $my0}] $px [expr {$my0 - 1}]] [list [expr {$my1 - $py}] $px [expr {$my1 + 1}]]]
+                lassign [lindex [lsort -integer -index 0 $edges] 0] distance px py
+                incr moved
+                break
+            }
+        }
+        lappend register_places [list $px $py]
+    }
+    puts "spare cells: [llength $register_places] registers, $moved of them over a macro, counted beyond its nearest edge"
 
     foreach region $::env(SPARE_REGIONS) {
         lassign $region name kind x0 y0 x1 y1
@@ -494,10 +517,18 @@ proc ::spare::insert {} {
                 # edge, and legalizing brings them into the nearest rows
                 set near [spare_dbu 50]
                 set held 0
+                set spread {}
                 foreach place $register_places {
                     lassign $place px py
                     if {$px >= $cx0 - $near && $px < $cx1 + $near && $py >= $cy0 - $near && $py < $cy1 + $near} {
                         incr held
+                        if {$spread eq {}} {
+                            set spread [list $px $py $px $py]
+                        } else {
+                            lassign $spread sx0 sy0 sx1 sy1
+                            set spread [list [expr {min($sx0, $px)}] [expr {min($sy0, $py)}] [expr {max($sx1, $px)}] \
+                                            [expr {max($sy1, $py)}]]
+                        }
                     }
                 }
                 if {$held > 0} {
@@ -508,8 +539,17 @@ proc ::spare::insert {} {
                     puts [format "spare cells: %s cell %d,%d left without a group, no register" $name $i $j]
                     continue
                 }
-                set tx [expr {round($sum_x / $free)}]
-                set ty [expr {round($sum_y / $free)}]
+                # A register group stands nearest the middle of those registers' spread, so that it shares their
+                # clock branches and chains and reaches the outermost of them; a logic group nearest the centroid
+                # of the free rows
+                if {$group_kind eq "register"} {
+                    lassign $spread sx0 sy0 sx1 sy1
+                    set tx [expr {($sx0 + $sx1) / 2}]
+                    set ty [expr {($sy0 + $sy1) / 2}]
+                } else {
+                    set tx [expr {round($sum_x / $free)}]
+                    set ty [expr {round($sum_y / $free)}]
+                }
                 set placed [spare_place [dict get $footprints $group_kind] $tx $ty [list $cx0 $cy0 $cx1 $cy1]]
                 if {$placed eq {}} {
                     error "spare cells: no room for a group in $name cell $i,$j"
