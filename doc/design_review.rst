@@ -205,7 +205,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - medium
      - The ECO's hold repair times ``scan_en`` and ``rst_n`` in capture mode
        from the mean clock arrival, as sign-off does, with 0.03 ns in hand.
-     - slack at sign-off (r28)
+       From release 1.3 the flow's stage on the routes does the same
+       (``ROUTE_CAPTURE_HOLD_MARGIN``).
+     - slack at sign-off (r28, r31)
    * - P1
      - The top's H-tree buffers are placed at planned sites at the tree stage,
        after the spare cells: ``htree_south`` and ``htree_strip`` landed on

@@ -180,6 +180,14 @@ channel, whose vertical tracks their clock branches overflowed at global
 routing, and with the centre channel alone blocked it put 42 of them into the
 other channel, where the strip's tree reached them through a 930 um wire (run
 record r30).
+Registers that global placement still leaves over a partition are moved to their
+module's area before legalizing (``flow/msf_top/global_place.tcl``): the band's
+lower edge for the band's modules, the strip's upper edge for the strip's. The
+centre channel carries every net between band and strip, 119 in the synthesized
+netlist against 100 in release 1.1, so global routing keeps only 5% of Metal2 and
+none of Metal4 there for pin access (``flow/msf_top/pre_grt.tcl``), against 65%
+and 15% in the band and the strip, and may end with congestion that the detailed
+router then resolves.
 
 The two table SRAMs of ``msf_lookup`` stand R0, pins down toward the lookup logic
 and the band registers, either side of the centre channel's line with 80 um

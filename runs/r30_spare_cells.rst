@@ -126,7 +126,48 @@ spare check passed: 41 groups, 832 cells, 11,806 um2, 2.46% of the top's
 480,332 um2 of placed standard cells; 68 spare registers; the farthest of the
 5,665 registers 255 um from a spare register.
 
-The partition of these top builds was placed before the register groups took
-the middle of their registers' spread; the release's run (r31) builds both
-levels again from the sources. Not checked in these runs: the flat run, the
-hand-off and the whole sign-off of the top; they ran in r31.
+Release run, first attempt
+--------------------------
+
+``make signoff`` on a clean clone of 3bbcb69 (the first run of r31) failed. The
+partition, now built with register groups at the middle of their registers'
+spread, failed sign-off's electrical check::
+
+    fail slew/func/slow_1p08V_125C: 6 pins over; worst eco_midway15246/A 1.123 ns (at most 1)
+
+The ECO cuts a long net halfway and times the cut's new nets on estimates; this
+one is led round bank 0, which stands flush with the core's east edge. The ECO
+now repairs slew to 20% in hand at the cut, and a third round repairs slew, with
+15% in hand, and hold on the second round's routes and routes again the nets it
+changed (6 in the trial). Sign-off's slack and electrical checks then passed on
+the partition: setup +0.152 ns, hold +0.059 ns.
+
+The top failed slack, electrical and clock skew::
+
+    fail setup/func/slow_1p08V_125C: -0.89797 ns (at least 0), ahb_hwdata[15] to
+    u_regs.queue_limit[4]$_DFFE_PP1P_/D
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst clkbuf_3_0_0_clk_strip/A 1.015 ns
+    fail port_skew/func/slow_1p08V_125C/clk: 0.59497 ns (at most 0.5)
+
+Global placement had left 25 registers over the partitions, which legalizing
+put into the channels; the strip's tree reached them and the spare registers
+beside them over 1,500 um, its late branch took 0.81 ns in one buffer, and the
+hold buffers that the late clock called for on the AHB inputs broke setup. The
+hook after global placement now moves every register over a partition or in a
+channel to its module's area, the band's lower edge for the band's modules and
+the strip's upper edge for the strip's (25 moved).
+
+With the registers out of the channels, global routing failed on the centre
+channel along its whole length in every build: the synthesized top has 119 nets
+between the band's and the strip's modules against 100 in release 1.1, and the
+40 um channel's estimated tracks fall short (capacity 19 to 20, use 30 in a
+gcell). More rounds of rip-up (100) did not converge. The channels and margins
+now keep 5% of Metal2 and none of Metal4 for pin access (the band and the strip
+keep 65% and 15%, as before), and global routing may end with congestion, which
+the detailed router resolves, as it did for release 1.2's ECO: that build routed
+with no violation after detailed routing, and sign-off's slack, electrical,
+clock and routing checks passed (setup +0.521 ns, hold +0.030 ns, skew 0.373
+ns); the farthest register stood 268 um from a spare register.
+
+Not checked in these runs: the flat run, the hand-off and the whole sign-off of
+the top with the final partition; they ran in r31.

@@ -265,9 +265,10 @@ dict for {name sinks} $slow_sinks {
 }
 puts "eco: $cut nets cut halfway along their routes"
 
-# A margin of 10%: with 5%, sign-off read a scan enable leaf of the spare-cell layout at 1.008 ns, over the limit
+# A margin of 20%: the cuts' new nets are timed here on estimates, and sign-off read one of them 12% slower than
+# this extraction once routed, at 1.123 ns, and a scan enable leaf at 1.001 ns with 10%
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Hold again at sign-off's via resistance, in function and shift mode, on the ends that miss: the second round's
@@ -321,6 +322,36 @@ dict for {name pins} [net_signatures] {
 puts "eco: routing $touched touched nets again at sign-off's via resistance"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_cuts_drc.rpt -verbose 1
+
+# Third round: slew on the second round's routes, with 15% in hand. A cut's new net is led round a bank that stands
+# flush with the core's east edge, longer than the cut reckoned: sign-off read one at 1.098 ns where this extraction
+# read it under the limit. Only the nets that break a limit here are buffered and routed again.
+extract eco_routes
+report_check_types -max_slew -max_capacitance -violators
+set before [net_signatures]
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0.02 -hold_missed_only
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 0.02 -hold_missed_only
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+check_placement -verbose
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco: third round, routing $touched touched nets again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_routes_drc.rpt -verbose 1
 
 # Fill and reconnect supplies
 filler_placement $::env(FILL_CELLS)

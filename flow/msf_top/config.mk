@@ -112,6 +112,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export TRUNK_ROUTING_LAYERS = TopMetal1-TopMetal2
 export PRE_GLOBAL_ROUTE_TCL = flow/msf_top/pre_grt.tcl
+# The centre channel carries every net between band and strip, about 150 with the table check in the RTL against
+# 121 in release 1.1. Global routing's estimate of its tracks leaves it a few short in every round, where the
+# detailed router, as release 1.2's ECO showed, finds them: the global routes may stand with congestion, and the
+# detailed router's result is what counts (run record r30).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/msf_top/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/msf_top/trunk_routes.tcl
 export POST_DETAIL_ROUTE_TCL = flow/msf_top/route_branches.tcl

@@ -233,6 +233,9 @@ proc spare_place_rows {cells x y box count} {
             set start [expr {max($x0, min($want, $x1 - $width))}]
             set start [expr {$origin + int(ceil(double($start - $origin) / $step)) * $step}]
             if {$start + $width > $x1} {
+                set start [expr {$origin + int(floor(double($x1 - $width - $origin) / $step)) * $step}]
+            }
+            if {$start < $x0 || $start + $width > $x1} {
                 continue
             }
             set distance [expr {abs($start + $width / 2 - $x) + $dy}]
@@ -552,7 +555,7 @@ proc ::spare::insert {} {
                 }
                 set placed [spare_place [dict get $footprints $group_kind] $tx $ty [list $cx0 $cy0 $cx1 $cy1]]
                 if {$placed eq {}} {
-                    error "spare cells: no room for a group in $name cell $i,$j"
+                    error "spare cells: no room for a $group_kind group in $name cell $i,$j"
                 }
 
                 # Create the cells, then tie their inputs
