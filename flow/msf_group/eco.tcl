@@ -209,61 +209,65 @@ proc guide_middle {boxes from to} {
 
 # Sign-off's slow corner read up to 1.18 times this extraction's slew on such
 # nets (r22: 1.007 ns for a net left uncut), so nets are cut from 0.8 ns
-set slow_limit 0.8
-set slow_sinks [dict create]
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slow_limit} continue
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} continue
-    set db_net [$block findNet [get_full_name $net]]
-    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
-    dict lappend slow_sinks [get_full_name $net] [get_full_name $pin]
-}
-set dbu [$block getDbUnitsPerMicron]
-set cut 0
-dict for {name sinks} $slow_sinks {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+proc ::eco_cut_slow_nets {limit} {
+    set block [ord::get_db_block]
+    set slow_sinks [dict create]
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+        dict lappend slow_sinks [get_full_name $net] [get_full_name $pin]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set cut 0
+    dict for {name sinks} $slow_sinks {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
         }
-    }
-    if {$driver eq ""} {
-        puts "eco: $name has slow sinks but no driving pin, left to repair_design"
-        continue
-    }
-    set boxes [guide_boxes $net]
-    set from [box_of_point $boxes {*}[iterm_point $driver]]
-    set far [lindex $sinks 0]
-    set far_box -1
-    set far_distance -1
-    foreach sink $sinks {
-        set iterm [$block findITerm $sink]
-        lassign [iterm_point $iterm] x y
-        lassign [iterm_point $driver] dx dy
-        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$distance > $far_distance} {
-            set far_distance $distance
-            set far_box [box_of_point $boxes $x $y]
+        if {$driver eq ""} {
+            puts "eco: $name has slow sinks but no driving pin, left to repair_design"
+            continue
         }
+        set boxes [guide_boxes $net]
+        set from [box_of_point $boxes {*}[iterm_point $driver]]
+        set far [lindex $sinks 0]
+        set far_box -1
+        set far_distance -1
+        foreach sink $sinks {
+            set iterm [$block findITerm $sink]
+            lassign [iterm_point $iterm] x y
+            lassign [iterm_point $driver] dx dy
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance > $far_distance} {
+                set far_distance $distance
+                set far_box [box_of_point $boxes $x $y]
+            }
+        }
+        set middle [expr {$from < 0 || $far_box < 0 ? {} : [guide_middle $boxes $from $far_box]}]
+        if {$middle eq {}} {
+            puts "eco: $name has no joined guide from its driver to its slow sinks, left to repair_design"
+            continue
+        }
+        lassign $middle x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sinks -location $location \
+            -buffer_name eco_midway -net_name eco_midway
+        puts "eco: $name cut at [format {%.1f %.1f} {*}$location] for [llength $sinks] slow sinks"
+        incr cut
     }
-    set middle [expr {$from < 0 || $far_box < 0 ? {} : [guide_middle $boxes $from $far_box]}]
-    if {$middle eq {}} {
-        puts "eco: $name has no joined guide from its driver to its slow sinks, left to repair_design"
-        continue
-    }
-    lassign $middle x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sinks -location $location \
-        -buffer_name eco_midway -net_name eco_midway
-    puts "eco: $name cut at [format {%.1f %.1f} {*}$location] for [llength $sinks] slow sinks"
-    incr cut
+    puts "eco: $cut nets cut halfway along their routes"
+    return $cut
 }
-puts "eco: $cut nets cut halfway along their routes"
+::eco_cut_slow_nets 0.8
 
 # A margin of 20%: the cuts' new nets are timed here on estimates, and sign-off read one of them 12% slower than
 # this extraction once routed, at 1.123 ns, and a scan enable leaf at 1.001 ns with 10%
@@ -323,13 +327,15 @@ puts "eco: routing $touched touched nets again at sign-off's via resistance"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_cuts_drc.rpt -verbose 1
 
-# Third round: slew on the second round's routes, with 15% in hand. A cut's new net is led round a bank that stands
-# flush with the core's east edge, longer than the cut reckoned: sign-off read one at 1.098 ns where this extraction
-# read it under the limit. Only the nets that break a limit here are buffered and routed again.
+# Third round: slew on the second round's routes, with 15% in hand, the slow nets cut halfway along their routes
+# first. A cut's new net can be led round a bank that stands flush with the core's east edge, longer than the cut
+# reckoned: sign-off read one at 1.098 ns where this extraction read it under the limit, and a buffer that repair
+# put on another was still led round the bank, at 1.32 ns. Only the nets that change are routed again.
 extract eco_routes
 report_check_types -max_slew -max_capacitance -violators
 set before [net_signatures]
 global_route -start_incremental
+::eco_cut_slow_nets 0.85
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -253,5 +253,33 @@ detailed_route {*}$::all_args
 ::route_extract $spef
 report_worst_slack -min -digits 3
 
+# Route again the nets that carry a Metal5 patch under 20 nm. The router closes notches with such patches and
+# passes them, but read back from the DEF one of them stood as a 10 nm step that sign-off's check of the routes
+# flagged as Metal5 spacing (run record r31). Their wires are taken up and routed anew, the trunks held.
+set patch_def $::env(RESULTS_DIR)/5_2_route_patches.def
+write_def $patch_def
+exec python3 scripts/thin_patches.py $patch_def $::env(RESULTS_DIR)/5_2_route_patches.txt --layer Metal5 >@ stdout
+set patched {}
+set stream [open $::env(RESULTS_DIR)/5_2_route_patches.txt]
+foreach name [split [read $stream] "\n"] {
+    set net [$block findNet [string map [list \\ {}] $name]]
+    if {$name ne "" && $net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend patched $net
+    }
+}
+close $stream
+file delete $patch_def
+if {[llength $patched] > 0} {
+    global_route -start_incremental
+    foreach net $patched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    ::trunk_freeze
+    detailed_route {*}$::all_args
+    ::trunk_release
+}
+puts "route branches: [llength $patched] nets with thin Metal5 patches routed again"
+
 # The spare cells, untouched by the repairs, are marked dont_touch for the fixes to come
 source flow/spares/protect.tcl

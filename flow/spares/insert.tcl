@@ -520,19 +520,29 @@ proc ::spare::insert {} {
                 # edge, and legalizing brings them into the nearest rows
                 set near [spare_dbu 50]
                 set held 0
-                set spread {}
+                set spreads [dict create inside {} near {}]
                 foreach place $register_places {
                     lassign $place px py
                     if {$px >= $cx0 - $near && $px < $cx1 + $near && $py >= $cy0 - $near && $py < $cy1 + $near} {
                         incr held
-                        if {$spread eq {}} {
-                            set spread [list $px $py $px $py]
-                        } else {
-                            lassign $spread sx0 sy0 sx1 sy1
-                            set spread [list [expr {min($sx0, $px)}] [expr {min($sy0, $py)}] [expr {max($sx1, $px)}] \
-                                            [expr {max($sy1, $py)}]]
+                        set where [expr {$px >= $cx0 && $px < $cx1 && $py >= $cy0 && $py < $cy1 ? "inside" : "near"}]
+                        foreach key [lsort -unique [list $where near]] {
+                            set spread [dict get $spreads $key]
+                            if {$spread eq {}} {
+                                set spread [list $px $py $px $py]
+                            } else {
+                                lassign $spread sx0 sy0 sx1 sy1
+                                set spread [list [expr {min($sx0, $px)}] [expr {min($sy0, $py)}] \
+                                                [expr {max($sx1, $px)}] [expr {max($sy1, $py)}]]
+                            }
+                            dict set spreads $key $spread
                         }
                     }
+                }
+                # The spread of the registers inside the cell, or of those near it where none stands inside
+                set spread [dict get $spreads inside]
+                if {$spread eq {}} {
+                    set spread [dict get $spreads near]
                 }
                 if {$held > 0} {
                     set group_kind register
