@@ -188,6 +188,11 @@ netlist against 100 in release 1.1, so global routing keeps only 5% of Metal2 an
 none of Metal4 there for pin access (``flow/msf_top/pre_grt.tcl``), against 65%
 and 15% in the band and the strip, and may end with congestion that the detailed
 router then resolves.
+After detailed routing the stage on the routes takes up and routes again every
+net that carries a Metal5 patch under 20 nm (``scripts/thin_patches.py``): the
+router passes such patches, but read back from the DEF one of them stood as a
+10 nm step that sign-off's check of the routes flagged as Metal5 spacing (run
+record r31).
 
 The two table SRAMs of ``msf_lookup`` stand R0, pins down toward the lookup logic
 and the band registers, either side of the centre channel's line with 80 um
@@ -443,8 +448,9 @@ Placement
 ``flow/spares/insert.tcl`` runs at the end of the hook after global placement, before the scan chains are
 stitched and before the clock tree. It finds the free space by query of the database: the rows, less hard
 placement blockages, macros with their halos, every fixed cell, the H-tree's sites and the groups placed before.
-A register group takes two adjacent rows at the free sites nearest the middle of the spread of the grid cell's
-registers, so that its registers share their clock branches and chains and reach the outermost of them; a logic
+A register group takes two adjacent rows at the free sites nearest the middle of the spread of the registers
+inside the grid cell (of those near it, where none stands inside), so that its registers share their clock
+branches and chains and reach the outermost of them; a logic
 group those nearest the centroid of the cell's free rows. A register that global placement leaves over a macro is
 counted beyond the macro's nearest edge, where legalizing puts it. Where the free rows are narrow (the top's 25.6 um margins) a group takes up to six rows. The
 movable cells of global placement are left to the legalizer, which places around the group. Each cell is fixed and named

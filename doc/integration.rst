@@ -7,50 +7,84 @@ you receive, what the chip has to provide around the block and which figures
 rest on estimates. Ports and registers are in ``doc/interface.rst``, and the
 floorplan, power grid and clock tree in ``doc/floorplan.rst``.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the connection table's check (``doc/spec.rst``, Table check)
-as an ECO of release 1.1's routed top. For the chip nothing changes at the
-block's edge: the ports, the pins and their shapes and order, the outline, the
-monitor site, the power grid and every placed cell of release 1.1 are kept, and
-the partitions are release 1.1's. What changes inside:
+Release 1.3 is a full implementation of both levels from the sources, with
+release 1.2's table check (``doc/spec.rst``, Table check) in the RTL and spare
+cells at both levels. For the chip:
 
-- 84 new registers in the top, all scan flops on the existing clock tree: the
-  record register ``TABLE_ERROR`` at 0x00C with ``enable_tag`` in the south
-  strip, and the lookup's check, address pipeline and first-error registers
-  and 13 capture bits of table copy 1 in the top band. They hang on 26 new
-  clock buffers that copy branches of the tree, and are stitched into chains 2
-  to 6 (table below, from run record r29).
-- ``TABLE`` reads return bit 30 as the check bit that the port writes. Software
-  that compares a read-back entry with what it wrote compares bits 31 and 29:0.
-- The top's timing moved a little (run record r29): the figures in the tables
-  below are release 1.2's.
+- The ports, the pins with their shapes and order, the outline and the monitor
+  site's opening in the top's LEF, and the partition's pins, are release 1.2's
+  (the LEF files compared in run record r31). The function is release 1.2's.
+- Every view is new: take the partition's abstract and all of the top's views
+  of this release together, since the layouts inside both were made again.
+  The figures in the tables below are release 1.3's.
+- Both levels carry spare cells for fixes in the metal layers alone (below),
+  with a report of every spare cell in the hand-off.
 
-=====  ===========  ===========
-chain  release 1.1  release 1.2
-=====  ===========  ===========
-0      698          698
-1      697          697
-2      698          707
-3      697          728
-4      698          725
-5      698          703
-6      697          709
-7      699          699
-=====  ===========  ===========
+==========  ===========  ===========
+chain       release 1.2  release 1.3
+==========  ===========  ===========
+0           698          715
+1           697          716
+2           707          716
+3           728          715
+4           725          715
+5           703          716
+6           709          716
+7           699          716
+==========  ===========  ===========
 
-The lengths count the top's own registers on each chain; each chain also passes
-two partitions' chains, which are unchanged. ``make handoff`` writes release
-1.2's views to ``build/handoff_eco`` and release 1.1's to ``build/handoff``, and
-reads both back.
+The lengths count the top's own registers on each chain, its 60 spare registers
+included; each chain also passes two partitions' chains, of 1,069 or 1,070
+registers each in release 1.3 (34 spare registers in each partition) against
+1,061 in release 1.2.
+
+Spare cells
+-----------
+
+``doc/floorplan.rst`` (Spare cells) gives the plan: groups of spare cells on a
+grid, each register within 280 um of a spare register, every spare input tied
+to a tie cell of its group and every output open. The hand-off's
+``msf_group_spares.csv`` and ``msf_top_spares.csv`` list every spare cell with
+its name, type, group, place, orientation and the net on each pin. The cells are
+fixed and dont_touch, named ``spare_<group>_<cell>_<n>``; each group holds two
+scan registers (``reg_reset``, on the level's reset tree, and ``reg_noreset``,
+RESET_B tied high), XOR2, NAND2, NOR2, AND2, OR2, MUX2, inverters, a ``buf_2``,
+a ``buf_8``, a hold delay cell and an antenna diode, or, where no register
+stands, a smaller logic group.
+
+To make a fix in metal alone:
+
+1. Pick the nearest group with the cells you need from the report, and list
+   every spare cell you take in ``flow/spares/used.txt``, with any tie cell
+   whose output you take as a constant.
+2. Take a gate's input off its tie net and onto your logic, and give its output
+   its loads. Leave every input you do not use tied.
+3. A spare register is already on the clock tree, on ``scan_en`` and in a scan
+   chain. Move its D pin from the tie net to your logic and give Q its loads: Q
+   keeps driving the next scan input, so the chain stays whole. ``reg_reset``
+   already has the reset; ``reg_noreset`` needs none. A register that must be
+   gated holds its value through the group's MUX2.
+4. A wire to or from a group should stay within about 280 um between pins
+   (0.65 ns of wire at the slow corner for the weakest gate); a longer one takes
+   the group's ``buf_8``. An input reached by a long wire on one layer keeps to
+   the kit's antenna ratio for about 240 um into a NAND2, NOR2 or inverter; a
+   longer one jumps to a higher layer near the input. The group's diode serves
+   a net from a port or a partition pin, placed beside that pin.
+5. Sign the result off with a ``[frozen]`` table that keeps ``base_layers`` and
+   lets the used spare cells' connections differ, then run ``make spares-group``
+   or ``make spares-top``, which hold the rest of the spare cells to the plan.
+
+A group serves a fix of a few cells. A change of release 1.2's size (344 cells,
+84 registers) is beyond what the spare cells hold and needs a new placement.
 
 Views
 -----
 
 ``make handoff`` writes the views of both levels from the routed layouts into
-``build/handoff/msf_top`` and ``build/handoff/msf_group``, and those of release
-1.2, with the ECO'd top, into ``build/handoff_eco``. It needs the outputs
+``build/handoff/msf_top`` and ``build/handoff/msf_group``. It needs the outputs
 of ``make signoff`` (the extracted parasitics, the tap reports and the flat
 timing summary) and stops, naming the target to run, if one is missing. None of
 the views is kept in the repository, and none of them names a file of the
@@ -80,6 +114,8 @@ file                                    contents
                                         each complete in itself (see Constraints)
 ``msf_group_budgets.txt``               the partition's port budgets as a table, generated from its
                                         SDC by ``scripts/port_budgets.py``
+``LEVEL_spares.csv``                    every spare cell: name, type, group, place, orientation,
+                                        placement status, dont_touch and the net on each pin
 ``htree.tcl``                           the script that builds the top's H-tree
 ``6_taps_slow.csv``,                    the four tap arrivals and the band and strip lags of the
 ``6_taps_fast.csv``                     routed top
@@ -138,9 +174,11 @@ opening 20 um wider than the site, straps left unobstructed, a view with one
 port's arcs half as long again, an SDC naming a register 0.02 ns from the
 reference, an SDC that loads the sign-off command's procedures, and a view
 folder with absolute paths.
-Run record r29 gives release 1.2's figures, as r26 gave release 1.1's: the
-views within 0.012 ns of their routed blocks in every mode and corner, and the
-port slacks within 0.0001 ns of sign-off's.
+Run record r31 gives release 1.3's figures, as r29 gave release 1.2's: the
+views within 0.036 ns of their routed blocks in every mode and corner (0.012 ns
+in release 1.2), and the port slacks within 0.0001 ns of sign-off's. The
+read-back also holds each level's spare-cell report in the hand-off folder to
+the routed layout (``scripts/check_spares.py``).
 
 Outline, pins and layers
 ------------------------
@@ -162,8 +200,8 @@ The supply pins are the ends of the TopMetal2 straps, 4.0 um wide at a 50 um
 pitch, on the west and east edges: ``VDD`` at y = 40.78 + 50 k um and ``VSS`` at
 y = 15.78 + 50 k um, 72 of each on each edge. Feed every strap end from the
 chip's grid. The static IR drop budget is 3% per rail, of which the top's own
-grid holds 1% and each partition 2%. Sign-off measured 0.36% at the top and
-0.10% inside a partition (run record r29), with the straps fed at these
+grid holds 1% and each partition 2%. Sign-off measured 0.33% at the top and
+0.13% inside a partition (run record r31), with the straps fed at these
 points.
 
 Monitor site
@@ -190,7 +228,7 @@ the straps in place.
 ``make keepout-top`` checks the routed top's database for cells, rows and
 routed wires inside the square other than the TopMetal2 supply, and fails on a
 copy with a Metal3 signal wire drawn into it (``make check-keepout-fails``).
-In run records r26 and r29 it found nothing in the square but the twelve
+In run records r26, r29 and r31 it found nothing in the square but the twelve
 straps.
 
 Clock
@@ -211,9 +249,9 @@ port delay:
 ======  ==============================================  ===============
 corner  reference register (clock pin ``CLK``)          clock arrival
 ======  ==============================================  ===============
-slow    ``u_regs.g_counter[28].value[8]$_DFFE_PP0P_``   2.714 ns
-typ     ``u_regs.g_counter[17].value[13]$_DFFE_PP0P_``  1.709 ns
-fast    ``u_band.band_data[149]$_DFF_P_``               1.148 ns
+slow    ``u_ahb_port.ahb_hrdata[3]$_DFF_PP0_``          2.819 ns
+typ     ``u_regs.g_counter[18].value[26]$_DFFE_PP0P_``  1.793 ns
+fast    ``u_band.band_data[229]$_DFF_P_``               1.213 ns
 ======  ==============================================  ===============
 
 Several registers lie within a picosecond of the mean, so the one named may
@@ -224,13 +262,13 @@ latest register and the skew are:
 ==================================  ============  ============
 figure                              slow, 1.08 V  fast, 1.32 V
 ==================================  ============  ============
-reference arrival (port budgets)    2.714 ns      1.148 ns
-latest register (insertion delay)   3.093 ns      1.334 ns
-skew over every register            0.747 ns      0.385 ns
+reference arrival (port budgets)    2.819 ns      1.213 ns
+latest register (insertion delay)   3.132 ns      1.393 ns
+skew over every register            0.743 ns      0.352 ns
 ==================================  ============  ============
 
-The figures are release 1.2's, from the flat run of record r29 (release 1.1's
-are in r26), which times both levels
+The figures are release 1.3's, from the flat run of record r31 (release 1.2's
+are in r29), which times both levels
 with their final netlists and sign-off's parasitics; the arrivals in the first
 table are the top's own, from the same parasitics. An input budget is the
 latest arrival at the pin after the reference register's clock edge, and an

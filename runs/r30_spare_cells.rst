@@ -169,5 +169,35 @@ with no violation after detailed routing, and sign-off's slack, electrical,
 clock and routing checks passed (setup +0.521 ns, hold +0.030 ns, skew 0.373
 ns); the farthest register stood 268 um from a spare register.
 
+Release run, second attempt
+---------------------------
+
+The second clean run (f96e88f) and its CI failed the partition's spare check::
+
+    check spares msf_group: register gen_writer[6].u_writer.gen_hold.hold[27]$_DFF_P_ lies 307 um from the
+    nearest spare register, over 280 um
+
+A group's target was the middle of the spread of the registers within 50 um of
+its grid cell, which pulled it 25 um or more off the cell's centre on the core's
+edge; the target is now the spread of the registers inside the cell, and of those
+near it only where none stands inside (farthest register 255 um). The partition
+built so failed sign-off's electrical check again (``load_slew14975/A`` at 1.321
+ns): the third round's repair had buffered a net that the router still led round
+bank 0. The third round now first cuts the nets with slow sinks halfway along
+their routes, as the second does, and sign-off's slack and electrical checks
+passed (setup +0.041 ns, hold +0.049 ns).
+
+The top built on that partition routed clean by the router's count, but
+sign-off's check of the routes flagged one Metal5 spacing fault::
+
+    fail rules/Metal_Spacing/Metal5: 1 in routing/violations.txt: u_ingress6.stage[79] at 1022.795 3333.645 um
+
+The net's wire carried a patch 210 by 10 nm (``RECT ( -205 100 5 110 )`` in the
+DEF) beside a wrong-way Metal5 jog; the router's own check of the database found
+no violation. The stage on the routes now routes again every net with a Metal5
+patch under 20 nm (58 in that build, 12 left after it), and sign-off's slack,
+electrical, clock and routing checks passed: setup +0.586 ns, hold +0.029 ns,
+skew 0.338 ns, farthest register 262 um from a spare register.
+
 Not checked in these runs: the flat run, the hand-off and the whole sign-off of
 the top with the final partition; they ran in r31.

@@ -71,3 +71,13 @@ r29,7d45ba8,both levels and the ECO,make signoff on a clean checkout (SIGNOFF PA
 r29-ci,7d45ba8,both levels and the ECO,CI on a clean checkout (pass; 1122 s; flow at 4 cores beside r29),,,,,0,,
 r29-release,7d45ba8,both levels and the ECO,signoff run --release on the r29 clone (SIGNOFF PASS: partition 30; top 31; ECO 32 checks),0.297,,0.031,,0,530277,22423
 r29-ci-docs,69481fc,both levels and the ECO,CI on a clean checkout after the release records (pass; 1130 s; 8 cores),,,,,0,,
+r30-partition,82aa76a working tree,msf_group,spare-cell trial to GDS and ECO; spare check pass; sign-off structure failed on tie cells named as their nets,,,,,0,,
+r30-top-1,82aa76a working tree,msf_top,spare-cell trial; tree stage stopped on H-tree buffers over a spare group (DPL-0033),,,,,,,
+r30-top-2,3bbcb69 working tree,msf_top,routed; spare check failed (registers in the channels up to 1350 um from a spare register),0.878,,0.029,,0,,
+r30-release-1,3bbcb69,both levels,make signoff on a clean checkout stopped: partition electrical (slew 1.123 ns); top setup -0.898 ns through the strip's far branch,-0.898,,0.027,,0,,
+r30-top-3,f96e88f working tree,msf_top,registers moved out of the channels; global route congested in the centre channel; routed clean with congestion allowed,0.521,,0.030,,0,,
+r30-release-2,f96e88f,both levels,make signoff on a clean checkout stopped: partition spare check (307 um); CI failed the same,,,,,0,,
+r30-top-4,d5a6c9e working tree,msf_top,Metal5 thin-patch nets routed again; slack electrical clocks routing pass,0.586,,0.029,,0,,
+r31,d5a6c9e,both levels,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; 49 min),0.041,,0.029,,0,544042,23538
+r31-ci,d5a6c9e,both levels,CI on a clean checkout (pass; 1082 s; beside r31),,,,,0,,
+r31-release,d5a6c9e,both levels,signoff run --release on the r31 clone (SIGNOFF PASS: partition 30; top 31 checks),0.041,,0.029,,0,544042,23538
