@@ -81,3 +81,4 @@ r30-top-4,d5a6c9e working tree,msf_top,Metal5 thin-patch nets routed again; slac
 r31,d5a6c9e,both levels,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; 49 min),0.041,,0.029,,0,544042,23538
 r31-ci,d5a6c9e,both levels,CI on a clean checkout (pass; 1082 s; beside r31),,,,,0,,
 r31-release,d5a6c9e,both levels,signoff run --release on the r31 clone (SIGNOFF PASS: partition 30; top 31 checks),0.041,,0.029,,0,544042,23538
+r31-ci-docs,3487ac6,both levels,CI on a clean checkout after the release records (pass; 805 s; 8 cores),,,,,0,,
