@@ -4,6 +4,7 @@ module msf_buffer
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic                                  scan_en,
   input  logic [4:0]                            pp,           // partition phase
   input  logic [CONC_OUTPUTS-1:0]               write_valid,  // writers
@@ -315,10 +316,10 @@ module msf_buffer
   assign free_count = prefetch_count;
   assign free_cells = prefetch;
 
-  // Check schedule and counts
+  // Check schedule and counts, outside scan test, where gated registers take any state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (!test_mode) begin
       for (int b = 0; b < BANKS; b++) begin
         assert ((writer_turn[b] & (writer_turn[b] - 1'b1)) == '0);
         assert (!((writer_turn[b] != '0) && (reader_turn[b] != '0)));

@@ -4,6 +4,7 @@ module msf_desc_queue
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic [4:0]                            pp,           // partition phase
   input  logic [CONC_OUTPUTS*CELL_BITS-1:0]     win_cell,     // admission results
   input  logic [CONC_OUTPUTS*GROUP_OUTPUTS-1:0] win_copies,
@@ -204,10 +205,10 @@ module msf_desc_queue
   assign queue_count = count;
   assign next_held = next_valid_q & ~take;
 
-  // Check the queues
+  // Check the queues, outside scan test, where gated registers take any state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (!test_mode) begin
       for (int o = 0; o < O; o++) begin
         assert (count[o] <= 8'(QUEUE_CELLS));
         assert (!(take[o] && !next_valid_q[o]));

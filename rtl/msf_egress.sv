@@ -6,6 +6,7 @@ module msf_egress
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic [3:0]           pp,          // partition phase, mod 16
   input  logic                 next_valid,  // descriptor waiting
   input  logic [CELL_BITS-1:0] next_cell,
@@ -146,10 +147,10 @@ module msf_egress
     end
   end
 
-  // Check the reader against the schedule
+  // Check the reader against the schedule, outside scan test, where gated registers take any state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (!test_mode) begin
       assert (!(slot && busy && (word[1:0] != reader_bank)));
       assert (!(take && (pp[1:0] != 2'(OUTPUT + 2))));
     end

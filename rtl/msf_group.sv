@@ -164,6 +164,7 @@ module msf_group
   msf_knockout u_knockout (
     .clk         (clk),
     .rst_n       (rst_n_int),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .pp          (pp),
     .queue_limit (queue_limit),
@@ -213,6 +214,7 @@ module msf_group
   msf_buffer u_buffer (
     .clk         (clk),
     .rst_n       (rst_n_int),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .pp          (pp),
     .write_valid (write_valid),
@@ -237,6 +239,7 @@ module msf_group
   msf_desc_queue u_desc_queue (
     .clk         (clk),
     .rst_n       (rst_n_int),
+    .test_mode   (test_mode),
     .pp          (pp),
     .win_cell    (win_cell),
     .win_copies  (win_copies),
@@ -254,6 +257,7 @@ module msf_group
     ) u_egress (
       .clk        (clk),
       .rst_n      (rst_n_int),
+      .test_mode  (test_mode),
       .pp         (pp[3:0]),
       .next_valid (next_valid[o]),
       .next_cell  (next_cell[CELL_BITS*o +: CELL_BITS]),

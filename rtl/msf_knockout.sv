@@ -4,6 +4,7 @@ module msf_knockout
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic                                  scan_en,
   input  logic [4:0]                            pp,           // partition phase
   input  logic [7:0]                            queue_limit,
@@ -355,10 +356,10 @@ module msf_knockout
     end
   end
 
-  // Check the drop count
+  // Check the drop count, outside scan test, where gated registers take any state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (pp == 5'd3) begin
+    end else if (!test_mode && (pp == 5'd3)) begin
       for (int o = 0; o < GROUP_OUTPUTS; o++) begin
         assert (dropped[o] <= contenders_q[o]);
       end

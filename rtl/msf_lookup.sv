@@ -4,6 +4,7 @@ module msf_lookup
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
   input  logic                                rst_table_n,
   input  logic                                scan_en,
 
@@ -323,7 +324,7 @@ module msf_lookup
     end
   end
 
-  // A table access never takes a lookup slot
-  assert property (@(posedge clk) !(table_go && lookup_slot));
+  // A table access never takes a lookup slot, outside scan test
+  assert property (@(posedge clk) disable iff (test_mode) !(table_go && lookup_slot));
 
 endmodule

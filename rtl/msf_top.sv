@@ -442,6 +442,7 @@ module msf_top
     .clk          (clk),
     .rst_n        (rst_top_n),
     .rst_table_n  (rst_table_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_soc       (in_soc),

@@ -115,15 +115,13 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "the slave serves 32-bit transfers only, so the byte offset in the address is never read, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
-# The AHB address-phase capture takes rst_n as a synchronous clear, so that a
-# transfer presented in the first cycle after release is kept while the logic
-# behind the port is still in reset (doc/interface.rst, Reset)
+# The AHB capture's flag that rst_n clears at once (doc/interface.rst, Reset)
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_ahb_port.capture_valid"]
+to = ["u_ahb_port.capture_ok"]
 modes = ["func"]
-reason = "rst_n is sampled as data by the address-phase capture alone: an AHB master on the same reset presents no transfer in the cycle in which rst_n rises, so the capture's other inputs are idle whenever rst_n changes near an edge, and the bench's reset run checks the first transfer after release"
+reason = "rst_n clears the flag asynchronously, so that a reset too short for any clock edge still cuts the transfer in flight; where rst_n rises near an edge the flag may settle either way, and both are whole outcomes (the transfer is carried out, or ends with ERROR after the release); the registers and the table path that act on it are held in reset until three edges after the release, and the bench's reset runs cover both cases"
 
 # Reset, asynchronous in functional mode only; with test_mode high it comes straight from the pin and is timed
 [[crossing]]
