@@ -29,10 +29,12 @@ set band [get_ports {band_data[*] band_valid[*] band_soc[*] band_map[*] band_pri
 set_input_delay {*}$outside -max 2.6 $band
 set_input_delay {*}$outside -min 0.1 $band
 
-# Forwarded band to the partition below, south edge
+# Forwarded band to the partition below, south edge. The south partition takes it
+# on its band inputs, timed from 0.1 ns, and its tap may trail this one by 0.1 ns,
+# so the forward data must not reach the pins before 0.2 ns.
 set forward [get_ports {fwd_data[*] fwd_valid[*] fwd_soc[*] fwd_map[*] fwd_prio[*]}]
 set_output_delay {*}$outside -max 5.6 $forward
-set_output_delay {*}$outside -min 0.0 $forward
+set_output_delay {*}$outside -min -0.2 $forward
 
 # Egress links and ready, west edge
 set egress [get_ports {out_data[*] out_valid[*] out_soc[*]}]

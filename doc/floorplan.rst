@@ -304,8 +304,9 @@ capturing register, both after that mean. The figures below use the slow corner:
 0.3 to 0.45 ns clock to output for a flip-flop, and about 0.45 ns a millimetre
 for buffered wire on Metal2 to Metal4. The tap arrivals match within 0.1 ns, and
 the top band's registers are clocked 0.1 to 0.3 ns after the partitions' band
-input registers. -min is 0 for every port but the band, where the later top
-clock gives 0.1 ns.
+input registers. The -min of an input is the earliest arrival after that mean,
+and an output's -min is minus the earliest arrival it must keep to. It is 0 for
+every port but the band and the forward hop below.
 
 ==================  =====  ==========  ===================================================================
 ports               kind   max (ns)    derivation
@@ -336,6 +337,14 @@ launches the forward hop and captures it: the north partition's ``fwd_*`` output
 budget plus the south partition's ``band_*`` input budget, less the channel and
 the tap spread, fills the period. At placement the forward paths leave the north
 partition at 1.9 ns, inside their 2.15 ns.
+
+The hop's hold budget composes the same way. The south partition is closed for
+hold with its ``band_*`` inputs arriving no earlier than 0.1 ns after its mean
+clock, the later top band's clock gives it that on the band, and its tap may
+trail the north partition's by up to 0.1 ns. The north partition must therefore
+keep its ``fwd_*`` data from reaching its pins earlier than 0.1 + 0.1 = 0.2 ns
+after its own mean, so ``fwd_*`` carries an output -min of -0.2 ns and every
+partition is closed against it. The channel's wire only adds to the margin.
 
 Spare cells
 -----------

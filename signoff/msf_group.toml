@@ -37,7 +37,7 @@ input_ns = [0.1, 2.6]
 
 [[timing.port]]
 name = "fwd_*"
-output_ns = [0.0, 5.6]
+output_ns = [-0.2, 5.6]
 
 [[timing.port]]
 name = "out_ready*"
