@@ -146,34 +146,43 @@ foreach side {max min} {
     report_checks -path_delay $side -format full_clock_expanded -digits 3
 }
 
-# Insertion delay over every flop and latch of both levels, from the late arrival of the rising edge, and skew
-# between them, from the arrival midway between early and late, as the port budgets count it. SRAM clock pins are
-# left out, since their branches lead the registers on purpose.
+# Insertion delay over every flop and latch of both levels, from the late arrival of the rising edge. Skew over
+# every sink of the tree, SRAM clock pins included, from late arrivals at the slow corner and early ones at the
+# fast corner, as the partition's check counts it.
+set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
 set latest 0.0
 set latest_pin ""
-set middles {}
+set sinks {}
+set registers {}
 foreach pin [all_registers -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin $property]
+    if {$late eq "" || $arrival eq "" || $arrival > 1e10} {
+        puts "flat timing: FAIL no clock arrives at [get_full_name $pin]"
+        exit 1
+    }
+    lappend sinks [list $arrival [get_full_name $pin]]
     if {![string match sg13g2_* [get_property [get_property $pin instance] ref_name]]} {
         continue
     }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq ""} {
-        continue
-    }
+    lappend registers [list $arrival [get_full_name $pin]]
     if {$late > $latest} {
         set latest $late
         set latest_pin [get_full_name $pin]
     }
-    lappend middles [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
 }
-set count [llength $middles]
-set middles [lsort -real -index 0 $middles]
-lassign [lindex $middles 0] earliest earliest_pin
-lassign [lindex $middles end] last last_pin
+set count [llength $sinks]
+set sinks [lsort -real -index 0 $sinks]
+set registers [lsort -real -index 0 $registers]
+lassign [lindex $sinks 0] earliest earliest_pin
+lassign [lindex $sinks end] last last_pin
 set skew [expr {$last - $earliest}]
-puts [format "flat timing: %d register clock pins, insertion delay %.3f ns at %s" $count $latest $latest_pin]
-puts [format "flat timing: skew %.3f ns, from %.3f ns at %s to %.3f ns at %s" $skew $earliest $earliest_pin $last $last_pin]
+set register_skew [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]
+puts [format "flat timing: %d sinks, %d of them registers, insertion delay %.3f ns at %s" $count \
+          [llength $registers] $latest $latest_pin]
+puts [format "flat timing: skew over every sink %.3f ns, from %.3f ns at %s to %.3f ns at %s" $skew $earliest \
+          $earliest_pin $last $last_pin]
+puts [format "flat timing: skew over the registers alone %.3f ns" $register_skew]
 
 # Summary line for the make target, and the verdict
 set misses {}
@@ -190,9 +199,9 @@ if {$skew > $skew_limit} {
     lappend misses "skew [format %.3f $skew] ns over $skew_limit"
 }
 set stream [open $::env(FLAT_REPORT) a]
-puts $stream [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%d,%s" $mode $corner \
+puts $stream [format "%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%.3f,%d,%s" $mode $corner \
                   $internal_setup $internal_hold $input_setup $input_hold $output_setup $output_hold \
-                  $setup_wns $setup_tns $hold_wns $hold_tns $nearest_time $latest $skew $count \
+                  $setup_wns $setup_tns $hold_wns $hold_tns $nearest_time $latest $skew $register_skew $count \
                   [expr {[llength $misses] ? "FAIL" : "PASS"}]]
 close $stream
 if {[llength $misses]} {

@@ -102,7 +102,7 @@ FLAT_REPORT = $(TOP_REPORTS)/flat_timing.csv
 
 flat-timing:
 	mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
-	echo "mode,corner,reg_setup_wns_ns,reg_hold_wns_ns,input_setup_wns_ns,input_hold_wns_ns,output_setup_wns_ns,output_hold_wns_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,reference_ns,insertion_ns,skew_ns,registers,verdict" \
+	echo "mode,corner,reg_setup_wns_ns,reg_hold_wns_ns,input_setup_wns_ns,input_hold_wns_ns,output_setup_wns_ns,output_hold_wns_ns,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,reference_ns,insertion_ns,skew_ns,register_skew_ns,sinks,verdict" \
 		>$(FLAT_REPORT)
 	status=0; \
 	for corner in slow fast; do \
