@@ -39,6 +39,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Repair on the extracted routes, then route again every net whose pins
 # changed or moved. One round is run: a second one repaired the new routes of
 # the first, which run round the macros, and broke more limits than it mended.
+# Close the margin between the core's east edge and the die's to the vertical
+# layers beside each macro that stands flush with that edge, while the ECO routes.
+# Global routing counted its few tracks and sent the cuts' nets up it past the
+# banks, where the detailed router could not follow: one such net came back 2.9 mm
+# long for a 0.2 mm hop, at 1.41 ns. The margin holds no pin.
+set dbu [$block getDbUnitsPerMicron]
+set core_east [[$block getCoreArea] xMax]
+set die_east [[$block getDieArea] xMax]
+set margin_blocks {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] || [$box xMax] < $core_east - $dbu} continue
+    foreach layer {Metal2 Metal4} {
+        lappend margin_blocks [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                                   $core_east [$box yMin] $die_east [$box yMax]]
+    }
+}
+puts "eco: [llength $margin_blocks] blockages in the east margin"
+
 set before [net_signatures]
 remove_fillers
 global_route -start_incremental
@@ -336,6 +355,11 @@ report_check_types -max_slew -max_capacitance -violators
 set before [net_signatures]
 global_route -start_incremental
 ::eco_cut_slow_nets 0.85
+
+# Repair setup with 0.15 ns in hand, ahead of slew so that slew is judged on its
+# buffers: sign-off read a bank's read path round the bank 0.12 ns slower than
+# this extraction, at -0.080 ns
+repair_timing -setup -setup_margin 0.15
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -358,6 +382,40 @@ dict for {name pins} [net_signatures] {
 puts "eco: third round, routing $touched touched nets again"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_routes_drc.rpt -verbose 1
+
+# Fourth round: slew on the third round's routes. A chain that repair had put on
+# both sides of a bank's east end came back 2.9 mm long, at 1.41 ns, after the cut
+# of the third round, so the slow nets are cut once more on their new routes.
+extract eco_fourth
+report_check_types -max_slew -max_capacitance -violators
+set before [net_signatures]
+global_route -start_incremental
+if {[::eco_cut_slow_nets 0.85] > 0} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.02 -hold_missed_only
+    detailed_placement
+    check_placement -verbose
+}
+set touched 0
+dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "eco: fourth round, routing $touched touched nets again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_fourth_drc.rpt -verbose 1
+
+# Open the east margin again
+foreach obstruction $margin_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Fill and reconnect supplies
 filler_placement $::env(FILL_CELLS)
