@@ -48,13 +48,13 @@
       "+test=mix",
       "+test=knockout",
       "+test=workload",
-      "+test=latency",
+      "+test=latency,scan_traffic",
       "+test=header",
       "+test=ahb",
-      "+test=reset",
+      "+test=reset,reset_shared",
       "+test=r1",
       "+test=r2",
-      "+test=r6",
+      "+test=r6,reset_pulse",
       "+test=r7",
       "+test=parity"
     ]

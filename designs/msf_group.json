@@ -51,11 +51,12 @@
       "+test=latency",
       "+test=header",
       "+test=ahb",
-      "+test=reset",
+      "+test=reset,reset_shared",
       "+test=r1",
       "+test=r2",
-      "+test=r6",
-      "+test=r7"
+      "+test=r6,reset_pulse",
+      "+test=r7",
+      "+test=scan_traffic"
     ],
     "instance": "dut.u_group0"
   },

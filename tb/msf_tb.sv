@@ -6,7 +6,7 @@ module msf_tb;
 
   localparam int LINKS = 16;
   localparam int WORDS = 32;
-  localparam int L = 8;
+  localparam int L = msf_pkg::CONC_OUTPUTS;
   localparam int BUFFER_CELLS = 128;
   localparam int PREFETCH = 8;
   localparam int RING = 16384;
@@ -79,10 +79,12 @@ module msf_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
 
-  // AHB bus with another slave: ready comes from the slave that owns the data phase
+  // AHB bus with another slave: ready comes from the slave that owns the data phase.
+  // On a bus with this slave alone, ready is its own ready at every edge.
   logic bus_ours;
   logic other_ready;
-  assign ahb_hready = bus_ours ? ahb_hreadyout : other_ready;
+  bit bus_single;
+  assign ahb_hready = (bus_single || bus_ours) ? ahb_hreadyout : other_ready;
 
   msf_top dut (
     .clk(clk),
@@ -130,17 +132,28 @@ module msf_tb;
   int cycle;
   int max_ticks;
   int errors;
+  int shown_errors;
   string first_error;
   bit judge;
+  bit egress_judged;
   int unsigned random_state;
 
   // Reset tracking
   bit reset_low;
   bit reset_requested;
   bit release_requested;
+  bit pulse_requested;
   int assert_tick;
   int release_tick;
   int active_tick;
+  int ready_tick;
+  int reset_falls;
+  int edge_falls;
+  int seen_falls;
+  logic edge_rst_n;
+
+  // AHB master kept running through a reset, rather than reset with the fabric
+  bit master_kept;
 
   // Sampled outputs of this cycle and the previous one
   logic [15:0] now_valid;
@@ -260,11 +273,13 @@ module msf_tb;
   int request_wait [REQUESTS];
   int request_check [REQUESTS];
   logic [31:0] request_expect [REQUESTS];
-  bit request_noeffect [REQUESTS];
   bit request_done [REQUESTS];
   bit request_cut [REQUESTS];
   bit request_in_reset [REQUESTS];
+  bit request_refused [REQUESTS];
+  bit request_held [REQUESTS];
   logic [31:0] request_rdata [REQUESTS];
+  logic request_resp [REQUESTS];
   int request_accept_tick [REQUESTS];
   int request_tail;
   int request_next;
@@ -278,7 +293,7 @@ module msf_tb;
   function automatic void fail(string text);
     errors++;
     if (errors == 1) first_error = text;
-    if (errors <= 12) $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors <= shown_errors) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic int unsigned random_word();
@@ -653,7 +668,7 @@ module msf_tb;
         due_soc = w == 0;
         due_data = cell_words[due_cell[k][due_head[k]] % RING][w];
       end
-      if (now_valid[k] !== due_valid || now_soc[k] !== due_soc || (due_valid && data !== due_data)) begin
+      if (judge && egress_judged && (now_valid[k] !== due_valid || now_soc[k] !== due_soc || (due_valid && data !== due_data))) begin
         if (due_valid)
           fail($sformatf("output %0d: valid %b soc %b data %h, expected word %0d of cell %0d (lane %0d): %h",
                          k, now_valid[k], now_soc[k], data, cycle - due_at[k][due_head[k]], due_cell[k][due_head[k]],
@@ -839,11 +854,20 @@ module msf_tb;
     bit expect_error;
     request_done[request] = 1;
     request_rdata[request] = rdata;
+    request_resp[request] = resp;
     if (request_other[request]) return;
-    expect_error = request_size[request] != 3'd2;
-    if (!request_noeffect[request] && resp !== expect_error)
-      fail($sformatf("AHB %s of %h size %0d: response %b", request_write[request] ? "write" : "read", request_addr[request], request_size[request], resp));
-    if (request_noeffect[request] || expect_error) return;
+    expect_error = request_size[request] != 3'd2 || request_refused[request];
+    if (resp !== expect_error)
+      fail($sformatf("AHB %s of %h size %0d%s: response %b", request_write[request] ? "write" : "read", request_addr[request],
+                     request_size[request], request_refused[request] ? ", taken with rst_n low" : "", resp));
+    if (expect_error) return;
+
+    // A transfer cut by a reset is not carried out, and a cut read returns zero
+    if (request_cut[request]) begin
+      if (!request_write[request] && rdata !== 32'h0)
+        fail($sformatf("AHB read of %h cut by a reset returned %h", request_addr[request], rdata));
+      return;
+    end
     if (request_write[request]) begin
       logic [31:0] value;
       value = request_wdata[request];
@@ -904,8 +928,8 @@ module msf_tb;
 
   // Apply CONTROL and TABLE_ERROR accesses at the end of the first data-phase cycle, as the registers do
   function automatic void register_access(int request);
-    if (request_other[request] || request_noeffect[request] || request_size[request] != 3'd2) return;
-    if (reset_low || cycle < active_tick) return;
+    if (request_other[request] || request_refused[request] || request_size[request] != 3'd2) return;
+    if (reset_low || cycle < ready_tick) return;
     if (request_write[request] && request_addr[request] == ADDR_CONTROL) model_enable = request_wdata[request][0];
     if (request_addr[request] != ADDR_TABLE_ERROR) return;
     if (request_write[request]) begin
@@ -919,7 +943,7 @@ module msf_tb;
   function automatic void ahb_step();
     bit edge_ready;
     bit our_data;
-    edge_ready = last_bus_ours ? last_hreadyout : last_other_ready;
+    edge_ready = (bus_single || last_bus_ours) ? last_hreadyout : last_other_ready;
 
     // The edge that began this cycle
     if (edge_ready === 1'b1) begin
@@ -927,6 +951,12 @@ module msf_tb;
       data_request = address_request;
       if (address_request >= 0) begin
         request_accept_tick[address_request] = cycle;
+
+        // Taken with rst_n low: refused; taken in reset with rst_n high: held until the release
+        if (!request_other[address_request]) begin
+          if (edge_rst_n !== 1'b1) request_refused[address_request] = 1;
+          else if (cycle < ready_tick) request_held[address_request] = 1;
+        end
         register_access(address_request);
       end
       address_request = -1;
@@ -935,16 +965,20 @@ module msf_tb;
     if (data_request >= 0) data_cycles++;
     if (data_cycles == 1) error_first = 0;
     our_data = data_request >= 0 && !request_other[data_request];
-    if (our_data && (reset_low || cycle < active_tick)) request_in_reset[data_request] = 1;
+    if (our_data && (reset_low || cycle < ready_tick)) request_in_reset[data_request] = 1;
 
     // Data-phase responses of this cycle
-    if (judge && !reset_low && cycle >= active_tick) begin
+    if (judge && !reset_low && cycle >= ready_tick) begin
       bit read_done;
-      read_done = our_data && !request_write[data_request] && now_hreadyout === 1'b1 && request_size[data_request] == 3'd2;
-      if (!read_done && !(our_data && request_size[data_request] != 3'd2) && now_hrdata !== 32'h0)
+      bit error_due;
+      error_due = our_data && (request_size[data_request] != 3'd2 || request_refused[data_request]);
+      read_done = our_data && !request_write[data_request] && now_hreadyout === 1'b1 && !error_due && !request_cut[data_request];
+      if (!read_done && now_hrdata !== 32'h0)
         fail($sformatf("ahb_hrdata is %h outside a read's last cycle", now_hrdata));
-      if (!our_data && now_hreadyout !== 1'b1) fail("ahb_hreadyout is low with no transfer in its data phase");
-      if (!(our_data && request_size[data_request] != 3'd2) && now_hresp !== 1'b0) fail("ahb_hresp is high on a 32-bit transfer");
+      if (!our_data && now_hreadyout !== 1'b1 && cycle == release_tick + 3) fail("ahb_hreadyout is not high three edges after rst_n rises");
+      else if (!our_data && now_hreadyout !== 1'b1) fail("ahb_hreadyout is low with no transfer in its data phase");
+      if (!error_due && now_hresp !== 1'b0) fail("ahb_hresp is high on a 32-bit transfer");
+      if (our_data && request_in_reset[data_request]) reset_response(data_request, cycle - ready_tick);
       if (our_data && !request_in_reset[data_request]) begin
         if (request_size[data_request] != 3'd2) begin
           // Wait states may come first; the ERROR response itself is two cycles
@@ -987,6 +1021,32 @@ module msf_tb;
     other_ready = !(data_request >= 0 && request_other[data_request] && data_cycles <= request_wait[data_request]);
   endfunction
 
+  // Response after the release to a transfer whose data phase met a reset, k cycles out of reset
+  function automatic void reset_response(int request, int k);
+    string what;
+    what = $sformatf("%s of %h", request_write[request] ? "write" : "read", request_addr[request]);
+    if (request_refused[request]) begin
+      if (k == 0 && (now_hreadyout !== 1'b0 || now_hresp !== 1'b0))
+        fail($sformatf("%s taken with rst_n low: hreadyout %b hresp %b in the first cycle out of reset, expected a wait state",
+                       what, now_hreadyout, now_hresp));
+      if (k == 1 && (now_hreadyout !== 1'b0 || now_hresp !== 1'b1))
+        fail($sformatf("%s taken with rst_n low: hreadyout %b hresp %b, expected the first ERROR cycle", what, now_hreadyout,
+                       now_hresp));
+      if (k == 2 && (now_hreadyout !== 1'b1 || now_hresp !== 1'b1))
+        fail($sformatf("%s taken with rst_n low: hreadyout %b hresp %b, expected the last ERROR cycle", what, now_hreadyout,
+                       now_hresp));
+      if (k == 3) fail($sformatf("%s taken with rst_n low is still in its data phase", what));
+    end else if (request_cut[request]) begin
+      if (k == 0 && now_hreadyout !== 1'b1) fail($sformatf("%s cut by a reset does not end in the first cycle out of reset", what));
+      if (k == 1) fail($sformatf("%s cut by a reset is still in its data phase", what));
+    end else if (request_held[request]) begin
+      if (k == 0 && now_hreadyout !== 1'b0) fail($sformatf("%s taken in reset completes with no cycle out of reset", what));
+      if (k == 1 && request_addr[request] < ADDR_TABLE && now_hreadyout !== 1'b1)
+        fail($sformatf("%s taken in reset does not complete in its second cycle out of reset", what));
+      if (k == 40 && now_hreadyout !== 1'b1) fail($sformatf("%s taken in reset takes more than 40 cycles out of reset", what));
+    end
+  endfunction
+
   function automatic int ahb_push(bit other, bit write, logic [11:0] addr, logic [31:0] data, logic [2:0] size,
                                   int check, logic [31:0] expected);
     int request;
@@ -1000,11 +1060,13 @@ module msf_tb;
     request_wait[request] = 1;
     request_check[request] = check;
     request_expect[request] = expected;
-    request_noeffect[request] = 0;
     request_done[request] = 0;
     request_cut[request] = 0;
     request_in_reset[request] = 0;
+    request_refused[request] = 0;
+    request_held[request] = 0;
     request_rdata[request] = 32'h0;
+    request_resp[request] = 1'b0;
     request_accept_tick[request] = -1;
     return request;
   endfunction
@@ -1033,6 +1095,14 @@ module msf_tb;
     last_other_ready = 1;
   endfunction
 
+  // A master that keeps running waits for the slave to end the transfer in its data phase
+  function automatic void ahb_hold();
+    if (data_request < 0 || request_other[data_request]) return;
+    if (request_held[data_request]) request_refused[data_request] = 1;
+    else if (!request_refused[data_request]) request_cut[data_request] = 1;
+    request_in_reset[data_request] = 1;
+  endfunction
+
   // One cycle: sample, compare, step the model, drive the inputs
   function automatic void cycle_work();
     cycle++;
@@ -1043,10 +1113,29 @@ module msf_tb;
     now_hresp = ahb_hresp;
     now_hrdata = ahb_hrdata;
 
+    // A fall of rst_n before the last edge cleared ahb_hreadyout at that edge
+    if (edge_falls != seen_falls) begin
+      seen_falls = edge_falls;
+      last_hreadyout = 1'b0;
+    end
+
+    // A pulse too short for any edge is over by now: asserted and released in the last cycle
+    if (pulse_requested) begin
+      pulse_requested = 0;
+      assert_tick = cycle - 1;
+      release_tick = cycle - 1;
+      active_tick = release_tick + 6;
+      ready_tick = release_tick + 3;
+      model_reset();
+      if (master_kept) ahb_hold();
+      else ahb_cut();
+    end
     if (reset_requested) begin
       reset_requested = 0;
+      ready_tick = 1 << 30;
       model_reset();
-      ahb_cut();
+      if (master_kept) ahb_hold();
+      else ahb_cut();
     end
     if (release_requested) begin
       release_requested = 0;
@@ -1054,6 +1143,7 @@ module msf_tb;
       reset_low = 0;
       release_tick = cycle;
       active_tick = cycle + 6;
+      ready_tick = cycle + (test_mode ? 2 : 3);
     end
 
     // Reset behaviour at the AHB port
@@ -1061,12 +1151,10 @@ module msf_tb;
       fail("ahb_hreadyout is high before the fabric has left reset");
     if (judge && reset_low && now_hrdata !== 32'h0)
       fail($sformatf("ahb_hrdata is %h while rst_n is low", now_hrdata));
-    if (judge && !reset_low && !test_mode && cycle == release_tick + 3 && (data_request < 0 || request_other[data_request] || request_noeffect[data_request]) && now_hreadyout !== 1'b1)
-      fail("ahb_hreadyout is not high three edges after rst_n rises");
     if (judge && !reset_low && test_mode && cycle == release_tick + 2 && data_request < 0 && now_hreadyout !== 1'b1)
       fail("ahb_hreadyout is not high soon after rst_n rises in test mode");
 
-    if (judge) monitor();
+    monitor();
     for (int g = 0; g < n_groups; g++) group_step(g);
     lookup_step();
     drive_ingress();
@@ -1088,6 +1176,14 @@ module msf_tb;
       end
     end
   endfunction
+
+  // Level of rst_n at each edge, and the falls that came before it
+  always @(negedge rst_n) reset_falls++;
+
+  always @(posedge clk) begin
+    edge_rst_n = rst_n;
+    edge_falls = reset_falls;
+  end
 
   // The run waits for the cycle's work, so it always acts between two cycles
   always @(negedge clk) begin
@@ -1293,6 +1389,13 @@ module msf_tb;
     end
   endfunction
 
+  // A master reset with the fabric drops its transfer at once, so the bus goes idle
+  // and the write data changes
+  function automatic void master_drop();
+    ahb_htrans = 2'b00;
+    ahb_hwdata = ~ahb_hwdata;
+  endfunction
+
   // Reset: asserted between edges, released at a falling edge
   task automatic assert_reset(real fraction);
     fork
@@ -1300,6 +1403,7 @@ module msf_tb;
         #(period_ns * fraction);
         rst_n = 1'b0;
         reset_low = 1;
+        if (!master_kept) master_drop();
       end
     join_none
     reset_requested = 1;
@@ -1311,6 +1415,32 @@ module msf_tb;
 
   task automatic release_reset();
     release_requested = 1;
+  endtask
+
+  // Pulse rst_n low for 1 ns while clk is low, so that no rising edge samples it
+  task automatic pulse_reset();
+    fork
+      begin
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        if (!master_kept) master_drop();
+        #1;
+        rst_n = 1'b1;
+      end
+    join_none
+    pulse_requested = 1;
+    traffic_on = 0;
+    traffic_mode = 0;
+    for (int lane = 0; lane < n_links; lane++) drive_word[lane] = WORDS;
+  endtask
+
+  // Reset the fabric with the bus quiet, which also unlocks the cell timer
+  task automatic reset_fabric();
+    assert_reset(0.2);
+    tick();
+    ticks(3);
+    release_reset();
+    ticks(8);
   endtask
 
   task automatic bring_up();
@@ -1836,10 +1966,7 @@ module msf_tb;
       ticks(random_below(32));
       assert_reset(0.1 + 0.1 * real'(iteration % 4));
       tick();
-      if (delay > 0) begin
-        request = ahb_push(0, 1, iteration == 4 ? ADDR_CONTROL : ADDR_QUEUE_LIMIT, 5, 3'd2, CHECK_NONE, 0);
-        request_noeffect[request] = 1;
-      end
+      if (delay > 0) void'(ahb_push(0, 1, iteration == 4 ? ADDR_CONTROL : ADDR_QUEUE_LIMIT, 5, 3'd2, CHECK_NONE, 0));
       ticks(3);
       all_ready(READY_HIGH);
       reset_release_access(delay, kind, iteration);
@@ -1950,6 +2077,287 @@ module msf_tb;
       drain(20);
       check_counters();
       old_entry = value;
+    end
+  endtask
+
+  // Transfer of one kind whose address phase is driven in cycle at, on a shared bus whose
+  // master keeps running. rst_n is low at the edges that end cycles 0 to 3 and rises in
+  // cycle 4, so the fabric leaves reset at the edge that ends cycle 6.
+  task automatic shared_case(int kind, int at);
+    int request;
+    int zero;
+    int n;
+    bit write;
+    bit table_access;
+    logic [11:0] addr;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    string what;
+    string taken;
+
+    n = CONN_MULTI;
+    write = kind < 2;
+    table_access = kind % 2 == 1;
+    addr = table_access ? ADDR_TABLE + 12'(4 * n) : ADDR_QUEUE_LIMIT;
+    old_value = table_access ? model_table[n] : 32'd48;
+    new_value = table_access ? (old_value[15:0] == 16'h0020 ? 32'h8001_0400 : 32'h8002_0020) : 32'd7;
+    what = table_access ? "TABLE" : "QUEUE_LIMIT";
+    if (write) what = {what, " write"};
+    else what = {what, " read"};
+    if (at < 0) taken = "before rst_n falls";
+    else if (at < 4) taken = "with rst_n low";
+    else if (at < 6) taken = "in reset with rst_n high";
+    else taken = "at the edge that ends the reset";
+
+    // Drive the address phase in cycle at, assert rst_n in cycle 0 and release it in cycle 4
+    ahb_wait_all();
+    ticks(2);
+    zero = cycle + 3;
+    while (cycle < zero + 6) begin
+      tick();
+      if (cycle == zero + at - 1)
+        request = ahb_push(0, write, addr, new_value, 3'd2, write ? CHECK_NONE : CHECK_MODEL, 0);
+      if (cycle == zero) assert_reset(0.3);
+      if (cycle == zero + 3) release_reset();
+    end
+    ahb_wait(request);
+    if (!request_done[request]) finish_run();
+
+    if (request_accept_tick[request] != zero + at + 1)
+      fail($sformatf("%s driven in cycle %0d was taken at cycle %0d, not %0d", what, at, request_accept_tick[request] - zero - 1, at));
+    if (request_refused[request] != (at >= 0 && at < 4) || request_held[request] != (at == 4 || at == 5) ||
+        request_cut[request] != (at < 0))
+      fail($sformatf("%s driven in cycle %0d: the bench took it as refused %b held %b cut %b", what, at,
+                     request_refused[request], request_held[request], request_cut[request]));
+
+    // Read back: a write acts only when taken with rst_n high, and a cut table write may have acted
+    reg_read(addr, value);
+    if (table_access && write && request_cut[request] && value === checked(new_value)) model_table[n] = value;
+    if (value !== model_read(addr))
+      fail($sformatf("%s taken %s: %h reads %h, expected %h", what, taken, addr, value, model_read(addr)));
+    $display("shared bus, %s taken %s: hresp %b, %h reads %h", what, taken, request_resp[request], addr, value);
+  endtask
+
+  task automatic run_reset_shared();
+    load_unicast();
+    load_multicast(16);
+    bring_up();
+    master_kept = 1;
+    for (int kind = 0; kind < 4; kind++)
+      for (int at = -1; at <= 6; at++) shared_case(kind, at);
+
+    $display("traffic after the resets");
+    bring_up();
+    pool_n = 0;
+    for (int i = 0; i < 16; i++) begin
+      pool[pool_n] = CONN_MULTI + i;
+      pool_n++;
+    end
+    start_traffic(TRAFFIC_RANDOM, 60, 9);
+    cell_times(4);
+    drain(60);
+    check_counters();
+    check_conservation();
+    master_kept = 0;
+  endtask
+
+  // Cells on entry n from links of both table copies, which route them alike
+  task automatic route_both_copies(int n, int delay);
+    bring_up();
+    start_traffic(TRAFFIC_DIRECTED, 100, delay);
+    for (int lane = 0; lane < n_links; lane++) directed[lane] = (lane == 0 || lane == 5 || lane == 8 || lane == 13) ? n : -1;
+    emit_cell_time();
+    directed[3] = n;
+    directed[11] = n;
+    emit_cell_time();
+    drain(20);
+    check_counters();
+  endtask
+
+  // Bring the port back with a long reset after a transfer that never ended
+  task automatic recover();
+    bit kept;
+    kept = master_kept;
+    master_kept = 0;
+    reset_fabric();
+    master_kept = kept;
+  endtask
+
+  // Pulse rst_n in data-phase cycle d of one transfer on a bus with this slave alone.
+  // Kinds: 0 TABLE write, 1 TABLE read, 2 register write.
+  task automatic pulse_case(int kind, int n, int d);
+    int request;
+    int next;
+    int limit;
+    logic [31:0] old_entry;
+    logic [31:0] new_entry;
+    logic [31:0] value;
+    string what;
+
+    if (model_locked) reset_fabric();
+    set_queue_limit(20);
+    ahb_wait_all();
+    old_entry = model_table[n];
+    new_entry = entry(~old_entry[15:0] == 16'h0 ? 16'h0101 : ~old_entry[15:0], (old_entry[17:16] + 1) % 4);
+    case (kind)
+      0: begin
+        what = "TABLE write";
+        request = ahb_push(0, 1, ADDR_TABLE + 12'(4 * n), new_entry, 3'd2, CHECK_NONE, 0);
+      end
+      1: begin
+        what = "TABLE read";
+        request = ahb_push(0, 0, ADDR_TABLE + 12'(4 * n), 0, 3'd2, CHECK_NONE, 0);
+      end
+      default: begin
+        what = "register write";
+        request = ahb_push(0, 1, ADDR_QUEUE_LIMIT, 7, 3'd2, CHECK_NONE, 0);
+      end
+    endcase
+
+    // Wait for data-phase cycle d, then pulse while clk is low
+    limit = cycle + 60;
+    while (!(data_request == request && data_cycles == d) && !request_done[request] && cycle < limit) tick();
+    if (data_request != request || data_cycles != d) begin
+      fail($sformatf("%s never reached data-phase cycle %0d", what, d));
+      finish_run();
+    end
+    pulse_reset();
+    tick();
+
+    // Offer a TABLE read of another entry for the first edge out of reset, so that a late
+    // acknowledge of the cut access would end it early with the wrong entry
+    pipeline_on = 1;
+    next = ahb_push(0, 0, ADDR_TABLE + 12'(4 * (n + 1)), 0, 3'd2, CHECK_MODEL, 0);
+    if (master_kept) ahb_wait(request);
+    if (!request_cut[request] || !request_done[request]) begin
+      fail($sformatf("%s with a pulse in data-phase cycle %0d did not end", what, d));
+      pipeline_on = 0;
+      recover();
+      return;
+    end
+    request = next;
+    ahb_wait(request);
+    pipeline_on = 0;
+    if (!request_done[request]) begin
+      fail($sformatf("no transfer served after a pulse in data-phase cycle %0d of a %s", d, what));
+      recover();
+      return;
+    end
+    if (request_accept_tick[request] != release_tick + 4)
+      fail($sformatf("the transfer after a pulse in data-phase cycle %0d was taken at cycle %0d, not %0d", d,
+                     request_accept_tick[request], release_tick + 4));
+
+    // The pulse reset the registers
+    reg_expect(ADDR_QUEUE_LIMIT, 48, "QUEUE_LIMIT after a pulse on rst_n");
+
+    // The entry holds its old value or the written one, in both copies
+    reg_read(ADDR_TABLE + 12'(4 * n), value);
+    if (kind == 0 && value === checked(new_entry)) model_table[n] = value;
+    if (value !== model_table[n])
+      fail($sformatf("%s cut in data-phase cycle %0d: entry %0d reads %h, expected %h%s", what, d, n, value, model_table[n],
+                     kind == 0 ? $sformatf(" or %h", checked(new_entry)) : ""));
+    if (kind != 0) $display("pulse in data-phase cycle %0d of a %s, master kept %b: ended, next transfer served", d, what, master_kept);
+    else if (value === checked(old_entry)) $display("pulse in data-phase cycle %0d of a %s, master kept %b: entry %0d kept", d, what, master_kept, n);
+    else if (value === checked(new_entry)) $display("pulse in data-phase cycle %0d of a %s, master kept %b: entry %0d written", d, what, master_kept, n);
+    if (kind == 0) route_both_copies(n, 5 + d);
+  endtask
+
+  task automatic run_reset_pulse();
+    int n;
+    load_unicast();
+    n = CONN_SPARE + 60;
+    table_write(n, entry(16'h0F0F, 1));
+    table_write(n + 1, entry(16'h3C3C, 2));
+    ahb_wait_all();
+    bus_single = 1;
+    for (int kept = 0; kept < 2; kept++) begin
+      master_kept = kept;
+      for (int step = 0; step < 3; step++) begin
+        int request;
+        int length;
+        int kind;
+        kind = (step + 2) % 3;
+
+        // Time the transfer uncut, with the cell timer unlocked
+        if (model_locked) reset_fabric();
+        ahb_wait_all();
+        case (kind)
+          0: request = ahb_push(0, 1, ADDR_TABLE + 12'(4 * n), entry(16'h0F0F, 1), 3'd2, CHECK_NONE, 0);
+          1: request = ahb_push(0, 0, ADDR_TABLE + 12'(4 * n), 0, 3'd2, CHECK_MODEL, 0);
+          default: request = ahb_push(0, 1, ADDR_QUEUE_LIMIT, 48, 3'd2, CHECK_NONE, 0);
+        endcase
+        ahb_wait(request);
+        length = cycle - request_accept_tick[request];
+        $display("master kept %0d, transfer kind %0d: %0d data-phase cycles uncut", kept, kind, length);
+        for (int d = 1; d <= length; d++) pulse_case(kind, n, d);
+      end
+    end
+    bus_single = 0;
+    master_kept = 0;
+  endtask
+
+  // Scan shift entered with cells in flight; the design's assertions stay quiet in test mode
+  task automatic run_scan_traffic();
+    load_unicast();
+    load_multicast(16);
+    bring_up();
+    pool_n = 0;
+    for (int i = 0; i < 64; i++) begin
+      pool[pool_n] = i;
+      pool_n++;
+    end
+    for (int j = 0; j < 16; j++) begin
+      pool[pool_n] = CONN_MULTI + j;
+      pool_n++;
+    end
+    // The model's egress schedule is that of two writer groups, so smaller concentrators
+    // are checked for assertions, registers and cells leaving, not word by word
+    egress_judged = (L + 3) / 4 == 2;
+    if (!egress_judged) $display("egress not compared with the model at a concentrator of %0d", L);
+    $display("cells on every link for ten cell times, concentrator of %0d", L);
+    start_traffic(TRAFFIC_RANDOM, 100, 6);
+    cell_times(10);
+
+    // Outputs are undefined from here until rst_n
+    $display("scan shift for 300 cycles with cells in flight");
+    judge = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      scan_in = 8'(random_word());
+      tick();
+    end
+
+    // Leave test mode inside a reset
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+    assert_reset(0.2);
+    tick();
+    judge = 1;
+    test_mode = 1'b0;
+    ticks(3);
+    release_reset();
+    ticks(8);
+
+    $display("table reloaded and traffic after the reset");
+    load_unicast();
+    load_multicast(16);
+    bring_up();
+    start_traffic(TRAFFIC_RANDOM, 60, 7);
+    cell_times(6);
+    drain(60);
+    if (egress_judged) begin
+      check_counters();
+      check_conservation();
+    end else begin
+      int sent;
+      sent = 0;
+      for (int k = 0; k < n_links; k++) sent += sent_cells[k];
+      $display("%0d cells left the fabric after the reset", sent);
+      if (sent == 0) fail("no cell left the fabric after the reset");
+      reg_check(ADDR_QUEUE_LIMIT);
+      reg_check(ADDR_TABLE + 12'(4 * CONN_MULTI));
     end
   endtask
 
@@ -2610,14 +3018,23 @@ module msf_tb;
   task automatic init_bench();
     errors = 0;
     first_error = "";
+    egress_judged = 1;
     cycle = 0;
     judge = 0;
     reset_low = 1;
     reset_requested = 0;
     release_requested = 0;
+    pulse_requested = 0;
     assert_tick = 0;
     release_tick = 0;
     active_tick = 0;
+    ready_tick = 1 << 30;
+    reset_falls = 0;
+    edge_falls = 0;
+    seen_falls = 0;
+    edge_rst_n = 1'b0;
+    master_kept = 0;
+    bus_single = 0;
     next_id = 1;
     traffic_on = 0;
     traffic_mode = 0;
@@ -2693,8 +3110,9 @@ module msf_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "mix";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("show_errors=%d", shown_errors)) shown_errors = 12;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    for (int i = 0; i < test_name.len(); i++) random_state = random_state * 31 + 32'(test_name[i]);
+    for (int i = 0; i < test_name.len() && test_name[i] != ","; i++) random_state = random_state * 31 + 32'(test_name[i]);
     if (random_state == 0) random_state = 1;
     running = 0;
     n_links = LINKS;
@@ -2756,24 +3174,36 @@ module msf_tb;
     release_reset();
     ticks(8);
 
-    case (test_name)
-      "mix": begin
-        run_unicast();
-        run_multicast();
-      end
-      "knockout": run_knockout();
-      "workload": run_workload();
-      "latency": run_latency();
-      "header": run_errors();
-      "ahb": run_ahb();
-      "reset": run_reset();
-      "r1": run_stall();
-      "r2": run_reuse();
-      "r6": run_table_reset();
-      "r7": run_ready_toggle();
-      "parity": run_parity();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests, separated by commas, run one after another
+    for (int first = 0; first < test_name.len(); ) begin
+      int last;
+      string name;
+      last = first;
+      while (last < test_name.len() && test_name[last] != ",") last++;
+      name = test_name.substr(first, last - 1);
+      first = last + 1;
+      case (name)
+        "mix": begin
+          run_unicast();
+          run_multicast();
+        end
+        "knockout": run_knockout();
+        "workload": run_workload();
+        "latency": run_latency();
+        "header": run_errors();
+        "ahb": run_ahb();
+        "reset": run_reset();
+        "r1": run_stall();
+        "r2": run_reuse();
+        "r6": run_table_reset();
+        "r7": run_ready_toggle();
+        "parity": run_parity();
+        "reset_shared": run_reset_shared();
+        "reset_pulse": run_reset_pulse();
+        "scan_traffic": run_scan_traffic();
+        default: fail({"unknown test ", name});
+      endcase
+    end
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end

@@ -5,7 +5,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: test model-test bench-group bench-top function-group function-top
 
 # The test command of the README
-test: model-test function-group function-top
+test: model-test function-group function-top scan-traffic-small
 
 model-test:
 	python3 model/msf_model.py --selftest
@@ -36,3 +36,32 @@ scan-shift-fails:
 	python3 scripts/scan_shift.py --level msf_group --netlist $(BUILD)/scan_cut/msf_group.v --work $(BUILD)/scan_cut/sim \
 		--simulate "$(SCAN_SIMULATE)"; \
 		test $$? -eq 1
+
+# Scan shift entered with cells in flight, on a copy of the RTL at the smallest
+# concentrator; the sign-off benches run it at the planned size
+.PHONY: scan-traffic-small
+
+SMALL_CONC = 4
+SCAN_SMALL = $(BUILD)/scan_conc$(SMALL_CONC)
+SCAN_SMALL_SOURCE = rtl
+SCAN_SMALL_RTL = $(addprefix $(SCAN_SMALL)/rtl/,$(filter-out msf_pkg.sv,$(notdir $(wildcard $(SCAN_SMALL_SOURCE)/*.sv))))
+KIT_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_SMALL_MODELS = tb/msf_upset_pkg.sv tb/msf_table_sram.sv \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+scan-traffic-small:
+	rm -rf $(SCAN_SMALL)
+	mkdir -p $(SCAN_SMALL)/rtl
+	cp $(SCAN_SMALL_SOURCE)/*.sv $(SCAN_SMALL)/rtl/
+	sed -i 's/\(localparam int CONC_OUTPUTS = \)[0-9]*;/\1$(SMALL_CONC);/' $(SCAN_SMALL)/rtl/msf_pkg.sv
+	grep -q "localparam int CONC_OUTPUTS = $(SMALL_CONC);" $(SCAN_SMALL)/rtl/msf_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique -j 4 --Mdir $(SCAN_SMALL)/obj --top-module msf_tb -o bench -Itb \
+		$(SCAN_SMALL)/rtl/msf_pkg.sv $(SCAN_SMALL_MODELS) $(SCAN_SMALL_RTL) \
+		tb/msf_tb.sv >$(SCAN_SMALL)/build.log 2>&1 || (tail -20 $(SCAN_SMALL)/build.log; exit 1)
+	$(SCAN_SMALL)/obj/bench +test=scan_traffic +period_ns=8 2>&1 | tee $(SCAN_SMALL)/scan_traffic.log
+	grep -q "^BENCH PASS" $(SCAN_SMALL)/scan_traffic.log
