@@ -100,7 +100,8 @@ export ROUTE_HOLD_MARGIN = 0.01
 # Capture mode, with scan_en and rst_n timed from the mean clock arrival as sign-off times them, keeps 0.03 ns in
 # hand, as release 1.2's ECO did on the paths into the reset synchronizer (doc/design_review.rst, E6)
 export ROUTE_CAPTURE_HOLD_MARGIN = 0.03
-export ROUTE_SLEW_MARGIN = 10
+# Slew keeps 20% in hand: sign-off read a band-to-strip net down the centre channel at 1.139 ns with 10%
+export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 10
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 20

@@ -216,6 +216,11 @@ set_case_analysis 1 [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {rst_n scan_en}]
+
+# Repair capture mode's setup on scan_en, which the function mode holds constant. This session keeps the function
+# mode's 8 ns period, and capture's 20 ns leave 12 ns more, so a margin of -11.7 ns aims at 0.3 ns of capture
+# slack: sign-off read the enable's repeater chain up to the band 0.55 ns late.
+repair_timing -setup -setup_margin -11.7
 repair_timing -hold -hold_margin $::env(ROUTE_CAPTURE_HOLD_MARGIN) -hold_missed_only
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
@@ -280,6 +285,47 @@ if {[llength $patched] > 0} {
     ::trunk_release
 }
 puts "route branches: [llength $patched] nets with thin Metal5 patches routed again"
+
+# Repair slew once more on the final routes, since a net routed again can come back longer than it was timed:
+# sign-off read two nets of the lookup at up to 1.31 ns after the rounds above
+::route_extract $spef
+set before [::route_signatures]
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] 1
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set touched 0
+dict for {name pins} [::route_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+global_route -end_incremental
+if {$touched > 0} {
+    ::trunk_freeze
+    detailed_route {*}$::all_args
+    ::trunk_release
+}
+puts "route branches: final slew repair, $touched nets routed again"
 
 # The spare cells, untouched by the repairs, are marked dont_touch for the fixes to come
 source flow/spares/protect.tcl
