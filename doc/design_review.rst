@@ -9,7 +9,8 @@ its specification and its ECO plan (run record r27): cases E1 and E2 are that
 review's, and E3 to E6 were found while the ECO was built and timed. Release
 1.3's spare-cell plan was reviewed by someone who had no part in it, against
 the requirements, the specification and the plan, on trial layouts: cases P1
-to P9 are that review's. Each
+to P9 are that review's. Cases F1 to F5 are faults found in release 1.3 after
+its sign-off, in the RTL, a port budget and the flat skew figure. Each
 row gives the failing case, its severity, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument (see
 ``design.json``).
@@ -57,10 +58,13 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        is lost, and transfers while ``rst_n`` is low are accepted the same way.
      - medium
      - ``ahb_hreadyout`` is low from reset assertion until every block behind the
-       port is released. The address-phase capture has no reset and samples from
-       the first edge with ``rst_n`` high, so such a transfer waits and is carried
-       out (see S2).
-     - bench ``reset``
+       port is released. The address-phase capture has no reset, and a flag that
+       every assertion of ``rst_n`` clears at once tells how to answer it. A
+       transfer taken in reset at an edge with ``rst_n`` high waits and is
+       carried out, one taken with ``rst_n`` low ends with ERROR after the
+       release, and one cut in its data phase is dropped and ends with OKAY
+       (see S2, F1 and F2).
+     - bench ``reset``, ``reset_shared``, ``reset_pulse``
    * - R5
      - L above 8 costs a cycle of latency (37 cycles), and winning it back by
        loading the lookup result straight into the band tag leaves about 0.6 ns
@@ -129,9 +133,8 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        write is lost, yet the master later sees OKAY. A bench that ties HREADY to
        HREADYOUT hides it.
      - medium
-     - The address-phase capture has no reset: it is cleared while ``rst_n`` is
-       low, samples from the first edge with ``rst_n`` high, and the captured
-       transfer is carried out after release while ``ahb_hreadyout`` stays low.
+     - The address-phase capture has no reset, so it takes the transfer, which
+       is carried out after release while ``ahb_hreadyout`` stays low (see R4).
      - bench ``reset``, with ``ahb_hready`` from another slave
    * - S3
      - Gating ``A_MEN`` with the asynchronously asserted reset can drop it inside
@@ -139,22 +142,23 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        other does not, and links 0-7 and 8-15 then route one connection
        differently.
      - medium
-     - The whole table path (capture, request, address, data, enables) has no
-       asynchronous reset. Its enables are cleared by a reset synchronized on both
-       edges, so an issued write completes in both copies and only new writes are
-       blocked.
+     - The table path (request, address, data, enables) has no asynchronous
+       reset. Its enables are cleared by a copy of the reset that changes only at
+       clock edges and sees every assertion (see F2), so an issued write completes
+       in both copies and only new writes are blocked.
      - bench ``r6``
    * - S4
      - An SRAM clock lead of 0.5 ns uses the whole 0.5 ns skew limit of a
        partition, and with the band's lag of up to 0.3 ns and the tap spread it
        exceeds the 0.8 ns flat limit.
      - medium
-     - The partition's SRAM lead is built at about 0.2 ns, and its skew is
-       0.34 ns. The band's and the strip's lags are set on the routes, on
-       sign-off's parasitics, within the architecture's 0.1 to 0.3 ns at both
-       corners (0.234 and 0.212 ns slow, 0.108 and 0.119 ns fast). Flat skew is
-       0.66 ns slow and hold-buffer area 1.36% (partition) and 1.20% (top),
-       run record r22.
+     - The partition's SRAM lead is built at about 0.2 ns, and the band's and
+       the strip's lags are set on the routes, on sign-off's parasitics, within
+       the architecture's 0.1 to 0.3 ns at both corners. Counted over every
+       sink, SRAM clock pins included (F5), the flat skew is over the limit at
+       the slow corner, and the item is open in ``signoff/pending`` (run record
+       r32). A lead of 0.05 ns, tried once, broke the partition's reset
+       recovery and was not kept.
      - skew, hold-buffer and flat timing scripts (clock tree stage)
    * - E1
      - A ``rst_n`` pulse that spans one rising edge during a ``TABLE`` read of
@@ -293,3 +297,51 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        cells' share is printed beside it. A fix that gives the register
        without reset a reset takes it through the group's ``buf_2``.
      - ``make floorplan-group-routed``
+   * - F1
+     - On a shared bus, with a master that is not reset with the fabric, a
+       register or table write whose address phase is taken while ``rst_n`` is
+       low ends with OKAY after the release and is never carried out, since the
+       capture was cleared at every edge with ``rst_n`` low.
+     - high
+     - The capture keeps the transfer, and the flag that ``rst_n`` clears marks
+       it as taken in reset: the port gives the two-cycle ERROR response after
+       the release and changes nothing.
+     - bench ``reset_shared``
+   * - F2
+     - A ``rst_n`` pulse that no rising edge samples, in the data phase of a
+       table access, leaves ``ahb_hreadyout`` low for good, because the table
+       path's reset never falls and the acknowledge comes while the port is in
+       reset. In the first data-phase cycle of a table write it issues the
+       write with data that a reset master no longer drives.
+     - high
+     - The flag that ``rst_n`` clears at once cuts the transfer, and the table
+       path's reset is cleared at once in its first stage, so it falls two edges
+       after any assertion and cancels what was not yet issued. An access that
+       the table path's reset cut is marked as not issued.
+     - bench ``reset_pulse``
+   * - F3
+     - Scan shift entered while cells flow stops the simulation on the RTL's
+       assertions, because the clock gates are forced open and gated registers
+       take any state.
+     - low
+     - Every assertion is held off while ``test_mode`` is high.
+     - bench ``scan_traffic``, at L = 8 and, from a copy of the RTL, at L = 4
+   * - F4
+     - The partition was closed for hold on ``band_*`` from 0.1 ns, but promised
+       ``fwd_*`` no later than 0 ns, while a south partition's tap may trail the
+       north one's by 0.1 ns. The forward hop's hold rested on the top and flat
+       runs alone.
+     - medium
+     - ``fwd_*`` carries an output ``-min`` of -0.2 ns, so the forward data
+       reaches the pins no earlier than 0.2 ns after the mean clock arrival, and
+       the partition is closed against it (``doc/floorplan.rst``, Partition port
+       budgets).
+     - partition sign-off, port budgets; flat timing
+   * - F5
+     - The flat skew left every SRAM clock pin out and took the arrival midway
+       between early and late, while the partition's check counts every sink
+       at late arrivals (slow) and early ones (fast).
+     - medium
+     - The flat run measures skew over every sink as the partition check does.
+       The figure is over 0.8 ns and stands in ``signoff/pending`` (see S4).
+     - ``make flat-timing``

@@ -301,7 +301,10 @@ release and leaves reset three rising edges after ``rst_n`` rises. An AHB master
 on the same reset can start a transfer in the first cycle after the release of
 ``rst_n``: the slave holds it with ``ahb_hreadyout`` low until the fabric is out
 of reset. With ``test_mode`` high every reset comes straight from ``rst_n``,
-which is then timed against ``clk`` with the budget above.
+which is then timed against ``clk`` with the budget above. The assertion of
+``rst_n`` changes ``out_valid``, ``out_soc`` and the AHB outputs between clock
+edges, so a sink or master that is not reset with the fabric must tolerate a
+cell cut short and these changes.
 
 Scan test
 ---------
@@ -314,7 +317,9 @@ strip. Every chain segment that leaves a level ends in a lockup latch, so shift
 hold does not depend on the spread of the clock taps. ``scan_out`` is held low
 while ``test_mode`` is low, so it does not toggle in normal operation and needs
 no timing there. ``make scan-shift`` shifts a pattern through every chain of
-both levels' final netlists.
+both levels' final netlists. The RTL's assertions are held off while
+``test_mode`` is high, because scan leaves every register in any state. Assert
+``rst_n`` before you lower ``test_mode``, since the state is undefined until then.
 
 Estimates
 ---------

@@ -41,8 +41,9 @@ Ingress links
 
 A cell is 32 consecutive words with ``in_soc`` and ``in_valid`` high on word 0.
 All links share one cell boundary. The first cell after reset sets it, and from
-then on a cell must start exactly a multiple of 32 cycles later. ``in_valid`` and
-``in_soc`` are not read on words 1 to 31. A cell that starts off the boundary is
+then on a cell must start exactly a multiple of 32 cycles later. On words 1 to
+31, ``in_valid`` and ``in_soc`` do not affect the cell; an ``in_soc`` with
+``in_valid`` there is a framing error, one header drop of its link. A cell that starts off the boundary is
 ignored and counted as a header drop of its link. A cell is dropped and counted
 as a header drop of its link when its HEC is wrong, its table entry is not valid,
 or the entry's bitmap is zero. While ``CONTROL.ENABLE`` is clear, cells are
@@ -52,7 +53,8 @@ Egress links
 ------------
 
 Each egress link sends a cell as 32 consecutive words, ``out_valid`` high on all
-of them and ``out_soc`` on word 0. A cell once started is never interrupted.
+of them and ``out_soc`` on word 0. A cell once started is never interrupted,
+except by ``rst_n``, whose assertion lowers ``out_valid`` and ``out_soc`` at once.
 ``out_ready`` is a cell-level handshake: a new cell starts only if ``out_ready``
 was high at its sampling edge, and ``out_soc`` then rises exactly five cycles
 after that edge. An output has two sampling edges a cell time, 16 cycles apart.
@@ -99,15 +101,40 @@ Reset
 ``ahb_hreadyout`` is low from the assertion of ``rst_n`` until the port, the
 registers and the lookup have all left reset, in the same cycle, three rising
 edges after ``rst_n`` rises. This departs from AHB-Lite, in which a slave's
-HREADYOUT is high during reset. The address-phase capture has no reset of its
-own. It is cleared at every rising edge at which ``rst_n`` is low and samples
-normally from the first rising edge at which ``rst_n`` is high, even though the
-logic behind it is still in reset. A transfer whose address phase is taken in
-the cycles after ``rst_n`` rises therefore waits, with ``ahb_hreadyout`` low, and
-is carried out when the logic leaves reset. This holds whether ``ahb_hready``
-comes back from this slave or from another one on a shared bus. A transfer in
-its data phase when ``rst_n`` falls is cut: a register write is lost, and a
-table write is written to both table copies or to neither.
+HREADYOUT is high during reset. With ``test_mode`` high, ``ahb_hreadyout`` rises
+at the first rising edge after ``rst_n`` rises. Every assertion of ``rst_n`` is a
+reset, however short, even one that no rising edge of ``clk`` samples.
+
+The address-phase capture has no reset, so an address phase is taken at every
+rising edge at which ``ahb_hready`` is high, in reset too, whether ``ahb_hready``
+comes back from this slave or from another one on a shared bus. The port answers
+each transfer as follows:
+
+=========================================  ==============================================
+transfer                                   response and effect
+=========================================  ==============================================
+taken in reset at an edge at which         waits with ``ahb_hreadyout`` low, is carried
+``rst_n`` is high (up to the second edge   out when the fabric leaves reset, and ends with
+after ``rst_n`` rises)                     OKAY
+taken at an edge at which ``rst_n`` is     the two-cycle ERROR response, after one wait
+low                                        cycle once the fabric is out of reset; it
+                                           changes nothing
+in its data phase when ``rst_n`` falls,    cut: it is not carried out, and ends with OKAY
+taken out of reset                         in the first cycle after the release
+=========================================  ==============================================
+
+A transfer of the first kind that a further assertion of ``rst_n`` meets before
+it completes ends with ERROR after the next release. A register write acts at
+the rising edge that ends its first data-phase cycle out of reset, so a write
+cut before that edge is lost and one cut after it has acted. A table write cut
+by a reset is written to both table copies, with its own data, or to neither,
+and a cut read returns zero. A master that is reset with the fabric drops its
+transfer, and the port serves its first transfer after the release as usual.
+
+After power-up the capture holds any value until ``ahb_hready`` is high at a
+rising edge. Where ``ahb_hready`` is low at every edge of the power-up reset, as
+on a bus with this slave alone, the first data phase after the release can end
+with ERROR.
 
 Register map
 ------------
@@ -124,7 +151,7 @@ offset           name                  access  reset    function
 0x800 + 4 *n*    ``TABLE[n]``          RW      none     connection table entry *n*, *n* = 0..511
 ===============  ====================  ======  =======  ============================================
 
-A write to ``QUEUE_LIMIT`` of 0 or of more than 128 is ignored. Bits not listed
+A write to ``QUEUE_LIMIT`` whose 32-bit value is 0 or more than 128 is ignored. Bits not listed
 read as zero and ignore writes, except in ``TABLE``, where all 32 bits are
 stored (from release 1.2, bit 30 as the port generates it). In release 1.1,
 0x00C is unused: it reads as zero and ignores writes.

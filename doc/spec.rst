@@ -89,7 +89,8 @@ at tp = 0, or in the locking cycle. ``in_valid`` is sampled only with
 ``in_soc``. The 31 words that follow are taken as the rest of the cell whatever
 ``in_valid`` and ``in_soc`` do. An ``in_soc`` with ``in_valid`` at any other tp of
 a locked timer is a framing error: the cell is ignored and counts one header drop
-of its link (while ``ENABLE`` is set). The timer runs whether ``ENABLE`` is set or
+of its link (while ``ENABLE`` is set in the cycle in which the input register
+holds that ``in_soc``). The timer runs whether ``ENABLE`` is set or
 not.
 
 Ingress and lookup
@@ -120,7 +121,8 @@ Table check (release 1.2)
 An upset in a table SRAM must not send a cell to outputs that nobody
 connected. Each lookup checks the entry it reads: an entry whose 32 bits hold
 an odd number of ones is *in error*, which catches a single-bit error in any
-stored bit of either copy, ``check`` included. The check is made on the capture
+stored bit of either copy, ``check`` included. A slot whose link started no cell makes no
+lookup: nothing is read, checked or recorded. The check is made on the capture
 register while it holds the entry (tp = *s* + 3 for slot *s*), because the
 SRAM's read takes most of the cycle before the capture. The holding registers
 and, for slot 7, the tag registers take its result in the same cycle, so the tag
@@ -209,7 +211,8 @@ Admission
 ~~~~~~~~~
 
 Admission is decided at pp = 2 from the occupancy of each output queue and the
-free cells as they stand then. Winners are taken in rank order.
+free cells as they stand then. The limit is the ``QUEUE_LIMIT`` value held in
+pp = 0 of that partition. Winners are taken in rank order.
 
 1. A copy of winner *r* to output *o* is wanted when the winner's map bit *o* is
    set. It is admitted while the occupancy of *o*, plus the copies to *o* wanted
@@ -313,8 +316,8 @@ contention drop counter of output 4 *g* + *o*. Header drops are signalled at tp
 = 11 of the cell time in which the cell's tag would have gone out, and framing
 errors in the cycle after they are seen. A framing error and a header drop of
 one link share one pulse wire, so when they meet, one of them is signalled in the
-next free cycle. Each pulse is registered on its way and reaches its counter two
-cycles later. Counters are described in ``doc/interface.rst``.
+next free cycle. A pulse in cycle *P* is counted at the edge that ends cycle
+*P* + 1, so the counter shows it from cycle *P* + 2. Counters are described in ``doc/interface.rst``.
 
 Latency
 ~~~~~~~
@@ -368,16 +371,20 @@ connection table                kept, with the exception below; an entry in
                                 error stays in error until it is written
 ==============================  =================================================
 
-The table path (AHB capture, the request to the lookup, and every SRAM input) has
-no asynchronous reset. Its enables are cleared by a copy of the reset that is
-synchronized on assertion as well as on release, so a write that has been issued
+The table path (the request to the lookup and every SRAM input) has no
+asynchronous reset. Its enables are cleared by a copy of the reset that
+changes only at clock edges. It falls at the second rising edge after any
+assertion of ``rst_n``, however short, and rises with the rest of the fabric at the
+third edge after the release, so a write that has been issued
 to the SRAMs completes in both copies with stable address and data, and a reset
 blocks only writes not yet issued. A table write whose AHB transfer completed
 before ``rst_n`` fell is kept. A table write cut by the reset is written to both
 copies or to neither.
 
-No port completes a transfer while logic behind it is in reset. Ingress cells
-whose ``in_soc`` comes before the release are neither switched nor counted. The
+No port completes a transfer while logic behind it is in reset. With ``test_mode``
+low, an ``in_soc`` on the pins counts from the cycle that ends at the fourth
+rising edge after ``rst_n`` rises; one before that locks no timer and is
+neither switched nor counted. The
 AHB behaviour around reset is in ``doc/interface.rst``.
 
 Scan and clock gating
