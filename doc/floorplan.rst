@@ -116,6 +116,15 @@ off the routed block at the slow corner (run record r22). The ECO therefore
 puts a buffer beside the pin of every input whose farthest load lies more than
 100 um away, 183 of them, as its last edit.
 
+The banks and the descriptor macros stand flush with the core's east edge, and
+the 4.8 um margin between that edge and the die's holds no pin. Global routing
+counts the few vertical tracks there and sends nets up the margin past the
+banks, which the detailed router cannot follow: one came back 2.9 mm long for a
+0.2 mm hop. The ECO therefore blocks the margin to Metal2 and Metal4 beside
+those macros while it routes, so that it cuts slow nets on the routes that the
+detailed router takes, and removes the blockages before it writes the database
+(run record r32).
+
 .. figure:: images/msf_group_floorplan.png
    :width: 500
 
@@ -192,7 +201,9 @@ After detailed routing the stage on the routes takes up and routes again every
 net that carries a Metal5 patch under 20 nm (``scripts/thin_patches.py``): the
 router passes such patches, but read back from the DEF one of them stood as a
 10 nm step that sign-off's check of the routes flagged as Metal5 spacing (run
-record r31).
+record r31). The stage also repairs capture mode's setup on ``scan_en`` up to
+the band, which the function mode holds constant, and repairs slew once more on
+the final routes (run record r32).
 
 The two table SRAMs of ``msf_lookup`` stand R0, pins down toward the lookup logic
 and the band registers, either side of the centre channel's line with 80 um

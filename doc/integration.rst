@@ -7,39 +7,39 @@ you receive, what the chip has to provide around the block and which figures
 rest on estimates. Ports and registers are in ``doc/interface.rst``, and the
 floorplan, power grid and clock tree in ``doc/floorplan.rst``.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a full implementation of both levels from the sources, with
-release 1.2's table check (``doc/spec.rst``, Table check) in the RTL and spare
-cells at both levels. For the chip:
+Release 1.4 changes the RTL in three places and lays both levels out again. For
+the chip:
 
+- The AHB slave answers a transfer taken while ``rst_n`` is low with the
+  two-cycle ERROR response after the release, and treats a ``rst_n`` pulse that
+  no clock edge samples as a reset (``doc/interface.rst``, Reset). A master on a
+  shared bus that is not reset with the fabric sees the difference.
 - The ports, the pins with their shapes and order, the outline and the monitor
-  site's opening in the top's LEF, and the partition's pins, are release 1.2's
-  (the LEF files compared in run record r31). The function is release 1.2's.
-- Every view is new: take the partition's abstract and all of the top's views
-  of this release together, since the layouts inside both were made again.
-  The figures in the tables below are release 1.3's.
-- Both levels carry spare cells for fixes in the metal layers alone (below),
-  with a report of every spare cell in the hand-off.
+  site's opening in the top's LEF, and the partition's pins, are release 1.3's
+  (the LEF files compared in run record r32). Every view is new: take the
+  partition's abstract and all of the top's views of this release together.
+- The design is not signed off: three of the project's own checks stand open in
+  ``signoff/pending`` (the README lists them).
 
 ==========  ===========  ===========
-chain       release 1.2  release 1.3
+chain       release 1.3  release 1.4
 ==========  ===========  ===========
-0           698          715
-1           697          716
-2           707          716
-3           728          715
-4           725          715
-5           703          716
-6           709          716
-7           699          716
+0           715          716
+1           716          715
+2           716          717
+3           715          716
+4           715          716
+5           716          716
+6           716          716
+7           716          716
 ==========  ===========  ===========
 
 The lengths count the top's own registers on each chain, its 60 spare registers
 included; each chain also passes two partitions' chains, of 1,069 or 1,070
-registers each in release 1.3 (34 spare registers in each partition) against
-1,061 in release 1.2.
+registers each (34 spare registers in each partition), as in release 1.3.
 
 Spare cells
 -----------
@@ -174,9 +174,9 @@ opening 20 um wider than the site, straps left unobstructed, a view with one
 port's arcs half as long again, an SDC naming a register 0.02 ns from the
 reference, an SDC that loads the sign-off command's procedures, and a view
 folder with absolute paths.
-Run record r31 gives release 1.3's figures, as r29 gave release 1.2's: the
-views within 0.036 ns of their routed blocks in every mode and corner (0.012 ns
-in release 1.2), and the port slacks within 0.0001 ns of sign-off's. The
+Run record r32 gives release 1.4's figures: the views within 0.033 ns of their
+routed blocks in every mode and corner, and the port slacks within 0.0001 ns of
+sign-off's. The
 read-back also holds each level's spare-cell report in the hand-off folder to
 the routed layout (``scripts/check_spares.py``).
 
@@ -200,8 +200,8 @@ The supply pins are the ends of the TopMetal2 straps, 4.0 um wide at a 50 um
 pitch, on the west and east edges: ``VDD`` at y = 40.78 + 50 k um and ``VSS`` at
 y = 15.78 + 50 k um, 72 of each on each edge. Feed every strap end from the
 chip's grid. The static IR drop budget is 3% per rail, of which the top's own
-grid holds 1% and each partition 2%. Sign-off measured 0.33% at the top and
-0.13% inside a partition (run record r31), with the straps fed at these
+grid holds 1% and each partition 2%. Sign-off measured 0.37% at the top and
+0.12% inside a partition (run record r32), with the straps fed at these
 points.
 
 Monitor site
@@ -228,7 +228,7 @@ the straps in place.
 ``make keepout-top`` checks the routed top's database for cells, rows and
 routed wires inside the square other than the TopMetal2 supply, and fails on a
 copy with a Metal3 signal wire drawn into it (``make check-keepout-fails``).
-In run records r26, r29 and r31 it found nothing in the square but the twelve
+In run records r26, r29, r31 and r32 it found nothing in the square but the twelve
 straps.
 
 Clock
@@ -249,9 +249,9 @@ port delay:
 ======  ==============================================  ===============
 corner  reference register (clock pin ``CLK``)          clock arrival
 ======  ==============================================  ===============
-slow    ``u_ahb_port.ahb_hrdata[3]$_DFF_PP0_``          2.819 ns
-typ     ``u_regs.g_counter[18].value[26]$_DFFE_PP0P_``  1.793 ns
-fast    ``u_band.band_data[229]$_DFF_P_``               1.213 ns
+slow    ``u_ahb_port.ahb_hrdata[21]$_DFF_PP0_``         2.734 ns
+typ     ``u_regs.g_counter[31].value[17]$_DFFE_PP0P_``  1.721 ns
+fast    ``u_ingress2.stage[11]$_DFF_P_``                1.158 ns
 ======  ==============================================  ===============
 
 Several registers lie within a picosecond of the mean, so the one named may
@@ -262,13 +262,14 @@ latest register and the skew are:
 ==================================  ============  ============
 figure                              slow, 1.08 V  fast, 1.32 V
 ==================================  ============  ============
-reference arrival (port budgets)    2.819 ns      1.213 ns
-latest register (insertion delay)   3.132 ns      1.393 ns
-skew over every register            0.743 ns      0.352 ns
+reference arrival (port budgets)    2.734 ns      1.158 ns
+latest register (insertion delay)   3.064 ns      1.323 ns
+skew over every sink                0.932 ns      0.361 ns
+skew over the registers alone       0.761 ns      0.304 ns
 ==================================  ============  ============
 
-The figures are release 1.3's, from the flat run of record r31 (release 1.2's
-are in r29), which times both levels
+The figures are release 1.4's, from the flat run of record r32, which times both
+levels
 with their final netlists and sign-off's parasitics; the arrivals in the first
 table are the top's own, from the same parasitics. An input budget is the
 latest arrival at the pin after the reference register's clock edge, and an
@@ -296,7 +297,8 @@ Reset
 -----
 
 ``rst_n`` may be asserted at any time. Its assertion reaches only the reset
-synchronizer's clear pins, within one 8 ns period. The fabric synchronizes the
+synchronizer's clear pins and the AHB port's capture flag, within one 8 ns
+period. The fabric synchronizes the
 release and leaves reset three rising edges after ``rst_n`` rises. An AHB master
 on the same reset can start a transfer in the first cycle after the release of
 ``rst_n``: the slave holds it with ``ahb_hreadyout`` low until the fabric is out

@@ -82,3 +82,14 @@ r31,d5a6c9e,both levels,make signoff on a clean checkout (SIGNOFF PASS: partitio
 r31-ci,d5a6c9e,both levels,CI on a clean checkout (pass; 1082 s; beside r31),,,,,0,,
 r31-release,d5a6c9e,both levels,signoff run --release on the r31 clone (SIGNOFF PASS: partition 30; top 31 checks),0.041,,0.029,,0,544042,23538
 r31-ci-docs,3487ac6,both levels,CI on a clean checkout after the release records (pass; 805 s; 8 cores),,,,,0,,
+r32-group-1,be122c9 working tree,msf_group,ECO with the forward hop's new budget; sign-off slack: a bank read path at -0.080 ns,-0.080,,0.049,,0,,
+r32-group-2,be122c9 working tree,msf_group,setup repaired with 0.15 ns in hand; slack pass; slew 1.41 ns on a net led 2.9 mm round bank 0,0.110,,0.049,,0,,
+r32-group-3,be122c9 working tree,msf_group,global routing capacity cut in the east margin and a fourth round; unchanged results; slew 1.41 ns,0.246,,0.049,,0,,
+r32-group-4,be122c9 working tree,msf_group,blockages in the east margin while the ECO routes; slack electrical routing pass,0.566,,0.049,,0,494687,27719
+r32-top-1,6ee6f10 working tree,msf_top,first top on the mended RTL; capture setup -0.553 ns on scan_en; slew 1.139 ns,-0.553,,0.028,,0,,
+r32-group-lead,6ee6f10 working tree,msf_group,SRAM lead 0.05 ns for the flat skew; recovery -0.123 ns on the reset; not kept,-0.123,,0.050,,,,
+r32-top-2,6ee6f10 working tree,msf_top,capture setup repaired on the routes; slack pass; slew 1.31 ns on two lookup nets,0.364,,0.028,,0,,
+r32-top-3,6ee6f10 working tree,msf_top,last slew round on the final routes; slack electrical routing pass,0.356,,0.028,,0,561346,24965
+r32,54ad155,both levels,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; own checks: flat skew; partition hold area; band fast lag fail; 51 min),0.356,,0.028,,0,561346,24965
+r32-ci,54ad155,both levels,CI on a clean checkout (pass; 1408 s; beside r32),,,,,0,,
+r32-release,54ad155,both levels,signoff run --release on the r32 clone (SIGNOFF PASS: partition 30; top 31 checks),0.356,,0.028,,0,561346,24965

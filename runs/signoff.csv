@@ -2,31 +2,31 @@ name,figure,value
 msf_group,bench_cycles,3038
 msf_group,bench_egress_throughput_pct,100
 msf_group,bench_first_word_latency_max,35
-msf_group,cell_area_um2,486061
+msf_group,cell_area_um2,494687
 msf_group,core_area_um2,1.49168e+06
 msf_group,die_area_um2,1.51322e+06
 msf_group,excepted_endpoints,0
 msf_group,exceptions,5
-msf_group,hold_slack_ns,0.048987
+msf_group,hold_slack_ns,0.048526
 msf_group,period_ns,8
-msf_group,power_mw,34.6075
-msf_group,setup_slack_ns,0.041393
+msf_group,power_mw,35.0952
+msf_group,setup_slack_ns,0.565755
 msf_group,synth_cells,18322
 msf_group,timed_endpoints,35857
-msf_group,wire_length_um,3.0303e+06
+msf_group,wire_length_um,3.10676e+06
 msf_top,bench_cycles,3038
 msf_top,bench_egress_throughput_pct,100
 msf_top,bench_first_word_latency_max,35
-msf_top,cell_area_um2,544042
+msf_top,cell_area_um2,561346
 msf_top,core_area_um2,8.16219e+06
 msf_top,die_area_um2,8.2141e+06
 msf_top,excepted_endpoints,16
 msf_top,exceptions,7
-msf_top,hold_slack_ns,0.029333
+msf_top,hold_slack_ns,0.028063
 msf_top,max_delays_ns,8
 msf_top,period_ns,8
-msf_top,power_mw,183.606
-msf_top,setup_slack_ns,0.586274
-msf_top,synth_cells,12379
-msf_top,timed_endpoints,50417
-msf_top,wire_length_um,2.59282e+06
+msf_top,power_mw,186.558
+msf_top,setup_slack_ns,0.356312
+msf_top,synth_cells,12378
+msf_top,timed_endpoints,50441
+msf_top,wire_length_um,2.78604e+06
