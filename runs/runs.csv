@@ -93,3 +93,4 @@ r32-top-3,6ee6f10 working tree,msf_top,last slew round on the final routes; slac
 r32,54ad155,both levels,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; own checks: flat skew; partition hold area; band fast lag fail; 51 min),0.356,,0.028,,0,561346,24965
 r32-ci,54ad155,both levels,CI on a clean checkout (pass; 1408 s; beside r32),,,,,0,,
 r32-release,54ad155,both levels,signoff run --release on the r32 clone (SIGNOFF PASS: partition 30; top 31 checks),0.356,,0.028,,0,561346,24965
+r32-ci-docs,4ee5720,both levels,CI on a clean checkout after the release records (pass; 1352 s; 8 cores),,,,,0,,
