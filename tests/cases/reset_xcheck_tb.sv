@@ -14,7 +14,11 @@ module reset_xcheck_tb;
   always #4 clk = ~clk;
 
 `ifdef XCHECK_TOP
-  localparam string LEVEL = "msf_top";
+`ifdef XCHECK_BUS_ALONE
+  localparam string LEVEL = "msf_top, ahb_hready from ahb_hreadyout";
+`else
+  localparam string LEVEL = "msf_top, ahb_hready tied high";
+`endif
 
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
@@ -27,9 +31,17 @@ module reset_xcheck_tb;
   logic [15:0]  out_ready = '1;
   logic [11:0]  ahb_haddr;
   logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
+
+  // Bus with this slave alone, or with others that keep ahb_hready high
+`ifdef XCHECK_BUS_ALONE
+  assign ahb_hready = ahb_hreadyout;
+`else
+  assign ahb_hready = 1'b1;
+`endif
 
   msf_top dut (
     .clk           (clk),
@@ -51,7 +63,7 @@ module reset_xcheck_tb;
     .ahb_hwrite    (1'b0),
     .ahb_hsize     (3'b010),
     .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (1'b1),
+    .ahb_hready    (ahb_hready),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata)
