@@ -14,7 +14,7 @@ EQUIV_BUDGET_S ?= 900
 EQUIV_THREADS ?= 4
 
 # Work in the resolved build folder, since the checker refuses paths through a link
-EQUIV_DIR := $(shell readlink -f $(BUILD))/equiv
+EQUIV_DIR ?= $(shell readlink -f $(BUILD))/equiv
 
 CELL_LIBERTY = $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -77,7 +77,7 @@ define equiv_inputs
 		$(addprefix --blackbox ,$(equiv_boxes_$(1))) \
 		$(if $(call equiv_scan,$(1)),$(addprefix --remove-port ,$(equiv_removed_$(1)))) \
 		-o $(2)/in/ref.v --findings $(2)/in/ref.findings \
-		rtl/msf_pkg.sv $(filter-out rtl/msf_pkg.sv,$(RTL_FILES)) >$(2)/ref.log 2>&1 \
+		$(RTL_DIR)/msf_pkg.sv $(filter-out $(RTL_DIR)/msf_pkg.sv,$(RTL_FILES)) >$(2)/ref.log 2>&1 \
 		|| { tail -20 $(2)/ref.log; exit 1; }
 	cp $(3) $(2)/in/net.v
 	$(if $(call equiv_scan,$(1)),$(if $(equiv_removed_$(1)),python3 scripts/remove_ports.py $(2)/in/net.v $(2)/in/net.v \

@@ -7,7 +7,10 @@ EQUIVALENCE = eqcheck
 
 NUM_CORES ?= 8
 PLATFORM = ihp-sg13g2
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+# RTL folder, rtl/ unless a patched copy is given
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 # Results folder of the stock flow for a work folder, a level and a flow variant (base unless given)
 results = $(1)/results/$(PLATFORM)/$(2)/$(if $(3),$(3),base)
