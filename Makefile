@@ -202,3 +202,6 @@ include tests/checks.mk
 -include flow/pictures.mk
 -include flow/monitor_site.mk
 include flow/spares/spares.mk
+
+# ECO of the top for release 1.5
+include flow/eco.mk

@@ -8,7 +8,7 @@ HANDOFF = $(BUILD)/handoff
 # Every level to GDS, the sign-off command on each, then the project's own checks. The whole sign-off runs hold
 # the bench, coverage and mutants of the test command, so it is not run first. The partition is signed off before
 # the top, whose LVS takes the partition as clean only from that run. Every check runs even when an earlier one
-# fails, and the target fails at the end, naming them.
+# fails, and the target fails at the end, naming them. The ECO of the top and its checks come last.
 SIGNOFF_STEPS = checks-group spares-group spares-top hold-area-top current-top tap-report flat-timing scan-shift xcheck-rtl xcheck-netlist \
 	top-views handoff-views handoff-readback check-utilization-fails check-leads-fails flat-timing-fails check-lef-fails \
 	check-view-timing-fails check-handoff-sdc-fails check-handoff-paths-fails keepout-top check-keepout-fails \
@@ -27,14 +27,16 @@ signoff:
 		|| failed="$$failed equiv-group"; \
 	$(MAKE) --no-print-directory equiv-top EQUIV_NETLIST_msf_top=$(TOP_RESULTS)/6_final.v EQUIV_SCAN_msf_top=1 \
 		|| failed="$$failed equiv-top"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every check passed"
 
-# The release bars at both levels, after make signoff, whose record they compare against;
+# The release bars at both levels and on the ECO'd top, after make signoff, whose record they compare against;
 # nothing may be open
 release:
 	signoff run signoff/msf_group.toml --release --out $(SIGNOFF_OUT)/msf_group.release
 	signoff run signoff/msf_top.toml --release --out $(SIGNOFF_OUT)/msf_top.release
+	$(MAKE) --no-print-directory release-eco
 
 # GDS, LEF, Liberty views of every mode, netlist, SPEF and SDC of both levels, from the routed layouts and
 # sign-off's extraction, with the partition's port budgets and the top's H-tree script, tap reports and flat timing,
@@ -42,10 +44,12 @@ release:
 # clock arrival the port budgets count from, as sign-off chose it at that corner, so that the folder needs nothing
 # of the sign-off command. Sign-off's parasitics, tap reports and flat timing come from make signoff, and the
 # layouts are taken as they stand, so that the partition's ECO is not run again.
+# Release 1.4's hand-off goes to build/handoff, and the ECO'd top's to build/handoff_eco.
 handoff: $(GROUP_VIEWS) top-final
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-readback
+	$(MAKE) --no-print-directory handoff-eco
 
 # Inputs of the hand-off, each with the target that makes it
 GROUP_ABSTRACT = $(GROUP_FINAL)/msf_group.lef $(foreach corner,slow typ fast,$(GROUP_FINAL)/msf_group_$(corner).lib) \
@@ -58,7 +62,7 @@ HANDOFF_INPUTS = \
 	$(SPARES)/msf_group_spares.csv=spares-group $(SPARES)/msf_top_spares.csv=spares-top
 HANDOFF_CORNERS = slow typ fast
 TEST_MODES = capture shift
-HANDOFF_LOGS = $(BUILD)/handoff_logs
+HANDOFF_LOGS = $(HANDOFF)_logs
 
 # Sessions in the timer that sign-off uses, where its choices and figures must be reproduced exactly
 signoff_timer = openroad -no_init -no_splash -threads 4 -exit $(1)
@@ -143,7 +147,7 @@ top-views:
 TOP_TEST_PARTITION = PARTITION=$(dir $(TOP_PARTITION))test_views/msf_group_$$mode
 
 $(TOP_RESULTS)/msf_top.lef:
-	$(call level_abstract,$(TOP),msf_top,base,6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS),$(TOP_TEST_PARTITION))
+	$(call level_abstract,$(TOP),msf_top,$(TOP_VARIANT),6_final,6_views,PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS),$(TOP_TEST_PARTITION))
 	python3 scripts/open_monitor_site.py --lef $@ --def $(TOP_RESULTS)/6_final.def --keepout "$(MONITOR_KEEPOUT)" \
 		--output $@ || { rm -f $@; exit 1; }
 

@@ -4,8 +4,8 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: test model-test bench-group bench-top function-group function-top
 
-# The test command of the README
-test: model-test function-group function-top scan-traffic-small
+# The test command of the README, with the ECO's patched copy (flow/eco.mk)
+test: model-test function-group function-top scan-traffic-small model-test-eco function-eco ahb-power-up-eco
 
 model-test:
 	python3 model/msf_model.py --selftest
@@ -23,12 +23,16 @@ function-top:
 	signoff run signoff/msf_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/msf_top.function
 
 # Scan shift through every chain of the final netlists, and its failing case
-.PHONY: scan-shift scan-shift-fails
+.PHONY: scan-shift scan-shift-group scan-shift-top scan-shift-fails
 
-scan-shift:
+scan-shift: scan-shift-group scan-shift-top
+
+scan-shift-group:
 	python3 scripts/scan_shift.py --level msf_group --simulate "$(SCAN_SIMULATE)"
+
+scan-shift-top:
 	python3 scripts/scan_shift.py --level msf_top --netlist $(TOP_RESULTS)/6_final.v --report $(TOP_REPORTS)/scan_chains.tsv \
-		--work $(BUILD)/scan_shift/msf_top --simulate "$(SCAN_SIMULATE)"
+		--work $(BUILD)/scan_shift/$(TOP_WORK_NAME) --simulate "$(SCAN_SIMULATE)"
 
 scan-shift-fails:
 	python3 tests/cases/cut_scan.py $(BUILD)/msf_group/results/ihp-sg13g2/msf_group/base/6_final.v \

@@ -3,11 +3,14 @@
 # Partition views that the top is built against, the routed hand-off by default
 TOP_PARTITION ?= $(call results,$(GROUP),msf_group,eco)/msf_group
 TOP_PARTITION_GDS ?= $(call results,$(GROUP),msf_group,eco)/6_final.gds
-# The routed top that the checks below read
+# The routed top that the checks below read: base, release 1.4's flow, or eco, its ECO (flow/eco.mk)
+TOP_VARIANT ?= base
 TOP_BASE = $(call results,$(TOP),msf_top)
-TOP_RESULTS = $(TOP_BASE)
-TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/base
-TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/base
+TOP_RESULTS = $(call results,$(TOP),msf_top,$(TOP_VARIANT))
+TOP_REPORTS = $(TOP)/reports/$(PLATFORM)/msf_top/$(TOP_VARIANT)
+TOP_LOGS = $(TOP)/logs/$(PLATFORM)/msf_top/$(TOP_VARIANT)
+# Work folders of the checks, named msf_top for the base and msf_top_VARIANT otherwise
+TOP_WORK_NAME = msf_top$(filter-out _base,_$(TOP_VARIANT))
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 # Run stages of the stock flow on the top against the partition views
@@ -18,7 +21,7 @@ top_stage = $(call flow_stage,$(TOP),msf_top,PARTITION=$(TOP_PARTITION) PARTITIO
 top_script = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/msf_top/config.mk WORK_HOME=$(TOP) \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(NUM_CORES) \
-	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) FLOW_VARIANT=base \
+	PARTITION=$(TOP_PARTITION) PARTITION_GDS=$(TOP_PARTITION_GDS) FLOW_VARIANT=$(TOP_VARIANT) \
 	RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) run
 
 TOP_FLOORPLAN = flow/msf_top/config.mk flow/msf_top/keepout.mk flow/msf_top/floorplan.tcl flow/msf_top/pins.tcl flow/msf_top/rows.tcl flow/msf_top/pdn.tcl \
