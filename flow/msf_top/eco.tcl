@@ -39,7 +39,8 @@ proc ::eco_net {name} {
     return $net
 }
 
-# Signatures of the signal nets, to find every net whose pins change
+# Signatures of the signal nets, to find every net whose pins change. Cells go by their database id, so that the
+# registers' new names leave their clock and scan nets alone.
 proc ::eco_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -48,7 +49,7 @@ proc ::eco_signatures {} {
         }
         set pins {}
         foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+            lappend pins [[$iterm getInst] getId]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -403,6 +404,76 @@ proc ::eco_trunk_shapes {} {
     }
     lsort $shapes
 }
+# Clock nets other than the trunks are held as special nets too while the router works, with their wires kept, so
+# that no branch or leaf of the tree is routed again: in a first trial the router moved the table SRAMs' clock
+# branch onto TopMetal2 and eight of the south strip's leaves
+proc ::eco_clock_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL" &&
+            ![dict exists $::trunk_drawn [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+proc ::eco_wire_shapes {nets} {
+    set shapes {}
+    foreach net $nets {
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
+            lappend shapes [list [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    lsort $shapes
+}
+proc ::eco_hold_clocks {nets} {
+    foreach net $nets {
+        set swire [odb::dbSWire_create $net ROUTED]
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set box [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+        }
+        $net setSpecial
+    }
+}
+proc ::eco_release_clocks {nets} {
+    foreach net $nets {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
+}
+
+# One detailed route of the changed nets within the flow's routing layers, trunks and clock nets held
+proc ::eco_detailed_route {step} {
+    set clocks [::eco_clock_nets]
+    set shapes [::eco_wire_shapes $clocks]
+    ::trunk_freeze
+    ::eco_hold_clocks $clocks
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1 \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    ::eco_release_clocks $clocks
+    ::trunk_release
+    if {[::eco_wire_shapes $clocks] ne $shapes} {
+        error "eco: $step, the router changed the wires of clock nets that it was to leave alone"
+    }
+    puts "eco: $step, [llength $clocks] clock nets held as routed"
+}
 proc ::eco_route {step} {
     set block [ord::get_db_block]
     set touched 0
@@ -417,21 +488,18 @@ proc ::eco_route {step} {
     }
     puts "eco: $step, $touched nets to route"
     global_route -end_incremental
-    ::trunk_freeze
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1
-    ::trunk_release
+    ::eco_detailed_route $step
     set rounds 0
     while {[check_antennas] && $rounds < 3} {
         repair_antennas
-        ::trunk_freeze
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_${step}_drc.rpt -droute_end_iter 64 -verbose 1
-        ::trunk_release
+        ::eco_detailed_route $step
         incr rounds
     }
     set ::eco_before [::eco_signatures]
 }
 set ::eco_before $before
 set trunk_shapes [::eco_trunk_shapes]
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source flow/msf_top/trunk_routes.tcl
 ::trunk_release
