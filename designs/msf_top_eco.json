@@ -50,8 +50,8 @@
       "+test=workload",
       "+test=latency,scan_traffic",
       "+test=header",
-      "+test=ahb",
-      "+test=reset,reset_shared",
+      "+test=power_up_read,ahb",
+      "+test=power_up,reset,reset_shared",
       "+test=r1",
       "+test=r2",
       "+test=r6,reset_pulse",

@@ -37,7 +37,7 @@
        capture_valid <= 1'b0;
      end
    end
-@@ -85,36 +88,50 @@
+@@ -85,36 +88,49 @@
    assign waiting = capture_valid & ~ahb_hreadyout;
    assign register_strobe = waiting & ~refused;
  
@@ -91,13 +91,13 @@
 -      ahb_hrdata <= '0;
 -    end else if (waiting & refused) begin
 -      ahb_hresp <= 1'b1;
-+  // Read data of a completed read, kept through an assertion of rst_n until the read
-+  // has ended
++  // Read data in the last cycle of a read, which an assertion of rst_n does not clear
 +  always_ff @(posedge clk) begin
 +    if (waiting & refused) begin
        ahb_hrdata <= '0;
-     end else if (waiting) begin
+-    end else if (waiting) begin
 -      ahb_hresp <= 1'b0;
++    end else if (waiting & rst_n) begin
        ahb_hrdata <= (access_done & ~capture_write) ? access_rdata : '0;
      end else begin
 -      ahb_hresp <= new_transfer & (ahb_hsize != WORD_SIZE);

@@ -264,8 +264,10 @@ foreach inst [$block getInsts] {
 if {[llength $data_names] != 32} {
     error "eco: [llength $data_names] read data registers, not 32"
 }
+set data_resets [dict create]
 foreach old [concat [list $ready_name $resp_name] [lsort -dictionary $data_names]] {
     set new [string map {$_DFF_PP0_ $_DFF_P_} $old]
+    dict set data_resets $new [::eco_net_of $old RESET_B]
     set tie [::eco_add sg13g2_tiehi ${new}_tie {}]
     ::eco_reconnect $old RESET_B $tie
     ::eco_rename $old $new
@@ -276,6 +278,17 @@ $error_first rename [::eco_name u_ahb_port.error_first]
 # The capture's valid bit is cleared at a low ahb_hready whenever capture_ok is low: the gate that held it
 # for a transfer taken in reset now takes capture_ok on both inputs
 ::eco_reconnect {u_ahb_port._1149_} A1 $valid_ok
+
+# Read data go out only once the fabric has left reset, now that no reset clears them: each read data register's
+# next state takes rst_top_n as well, through a buffer of its own among the registers, so that the reset tree
+# gains one load. Taken from the tree's nets beside each register instead, the recovery path into the lookup lost
+# 8 ps; taken straight from one net of the tree, 0.8 ps.
+set data_release [::eco_gate sg13g2_buf_4 eco_data_release [list A $top_release]]
+foreach name $data_names {
+    set new [string map {$_DFF_PP0_ $_DFF_P_} $name]
+    set gated [::eco_gate sg13g2_and2_1 ${new}_released [list A [::eco_net_of $new D] B $data_release]]
+    ::eco_reconnect $new D $gated
+}
 puts "eco: [llength $::eco_cells] cells added by the netlist change"
 
 # Remove the gates that only the old logic used, from the old next-state nets back
@@ -321,8 +334,27 @@ foreach inst $::eco_cells {
     dict set new_names [$inst getName] 1
 }
 set targets [dict create]
+
+# The read data's release buffer stands amid the registers that it drives, since its input net is too large to
+# pull it anywhere
+set xs {}
+set ys {}
+foreach name $data_names {
+    lassign [::eco_center [::eco_inst [string map {$_DFF_PP0_ $_DFF_P_} $name]]] x y
+    lappend xs $x
+    lappend ys $y
+}
+set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+set inst [::eco_inst eco_data_release]
+dict set targets [$inst getName] [list $x $y]
+$inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+$inst setPlacementStatus PLACED
 for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst $::eco_cells {
+        if {[$inst getName] eq "eco_data_release"} {
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -361,7 +393,7 @@ foreach inst $::eco_cells {
 }
 
 # Legalize the new cells alone, every placed cell held where it is
-proc ::eco_legalize {names} {
+proc ::eco_place_alone {names} {
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $names [$inst getName]]} {
@@ -373,6 +405,82 @@ proc ::eco_legalize {names} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
+}
+
+# Wires of the clock tree below the trunks on Metal1 and Metal2 and their vias, within a box. The router holds
+# these as they are, so a cell under them can find no access to its pins.
+proc ::eco_clock_boxes {x1 y1 x2 y2} {
+    set boxes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" ||
+            [regexp {^clk_(trunk|centre|north|south|run_.*)$} [$net getName]]} {
+            continue
+        }
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin [$net getWire]
+        set shape [odb::dbShape]
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set low [[[$shape getTechVia] getBottomLayer] getName]
+            } else {
+                set low [[$shape getTechLayer] getName]
+            }
+            if {$low ni {Metal1 Metal2} || [$shape xMax] < $x1 || [$shape xMin] > $x2 || [$shape yMax] < $y1 ||
+                [$shape yMin] > $y2} {
+                continue
+            }
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+proc ::eco_under_clock {inst boxes} {
+    set box [$inst getBBox]
+    foreach other $boxes {
+        lassign $other x1 y1 x2 y2
+        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Legalize, then move each new cell that stands under a clock wire again, with those wires as placement blockages
+proc ::eco_legalize {names} {
+    set block [ord::get_db_block]
+    ::eco_place_alone $names
+    set xs {}
+    set ys {}
+    dict for {name _} $names {
+        set box [[$block findInst $name] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    set margin [expr {50 * [$block getDbUnitsPerMicron]}]
+    set boxes [::eco_clock_boxes [expr {[tcl::mathfunc::min {*}$xs] - $margin}] \
+                   [expr {[tcl::mathfunc::min {*}$ys] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] \
+                   [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    for {set round 0} {$round < 4} {incr round} {
+        set under [dict create]
+        dict for {name _} $names {
+            if {[::eco_under_clock [$block findInst $name] $boxes]} {
+                dict set under $name 1
+            }
+        }
+        if {[dict size $under] == 0} {
+            return
+        }
+        puts "eco: [dict size $under] new cells under clock wires, placed again"
+        set blockages {}
+        foreach box $boxes {
+            lappend blockages [odb::dbBlockage_create $block {*}$box]
+        }
+        ::eco_place_alone $under
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    error "eco: new cells still stand under clock wires after four rounds"
 }
 ::eco_legalize $new_names
 set farthest 0
