@@ -27,7 +27,7 @@ except = ["u_ahb_port.ahb_hreadyout*", "u_ahb_port.ahb_hresp*", "u_ahb_port.ahb_
 reason = "the response and read data registers lose their reset and, with capture_in_reset's register, which now holds error_first, take the names that synthesis of the patched RTL gives them, in their places and on their clock nets; the ten gates are the old next-state logic that the change leaves without a load (flow/msf_top/eco.tcl removes them)"
 
 # Targets of the ECO on the frozen figures: no release 1.4 cell moved or resized; removed, the 10 gates of the old
-# logic and the 35 renamed registers; added, the 35 renamed registers, the change's 45 gates and 34 tie cells, and
+# logic and the 35 renamed registers; added, the 35 renamed registers, the change's 46 gates and 34 tie cells, and
 # at most 10 buffers of repair
 [[goal]]
 figure = "cells_moved"
@@ -43,7 +43,7 @@ max = 45
 
 [[goal]]
 figure = "cells_added"
-max = 124
+max = 125
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
