@@ -10,7 +10,12 @@ review's, and E3 to E6 were found while the ECO was built and timed. Release
 1.3's spare-cell plan was reviewed by someone who had no part in it, against
 the requirements, the specification and the plan, on trial layouts: cases P1
 to P9 are that review's. Cases F1 to F5 are faults found in release 1.3 after
-its sign-off, in the RTL, a port budget and the flat skew figure. Each
+its sign-off, in the RTL, a port budget and the flat skew figure. Cases G1 and
+G2 are faults found in release 1.4 after its sign-off. Release 1.5's fix of
+the AHB port was then reviewed against the requirements and the specification,
+independently of its design, by cases worked cycle by cycle and simulated on
+the port alone: cases G3 to G7 are that review's, and G8 was found by reasoning
+about the fix. Each
 row gives the failing case, its severity, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their ``+test`` argument (see
 ``design.json``).
@@ -345,3 +350,75 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - The flat run measures skew over every sink as the partition check does.
        The figure is over 0.8 ns and stands in ``signoff/pending`` (see S4).
      - ``make flat-timing``
+   * - G1
+     - On a bus with this slave alone, ``ahb_hready`` is low at every edge of the
+       power-up reset, so the address-phase capture keeps its power-up contents.
+       Where they look like a transfer taken while ``rst_n`` is low, the port
+       answers a transfer that nobody made with a wait and the two-cycle ERROR
+       after the release, in about one power-up in three, and a read from the
+       first cycle after the release waits two cycles longer.
+     - high
+     - The port answers every transfer that ``rst_n`` meets at once, in reset
+       too, and drops it from the capture at the first edge with ``ahb_hready``
+       low, so nothing is kept across the reset. The response registers have no
+       reset, and ``error_first`` marks the first ERROR cycle. Whatever the
+       registers held at power-on settles within three edges of ``rst_n`` low.
+     - ``make ahb-power-up``; bench ``power_up`` and ``power_up_read``
+   * - G2
+     - The four-state reset check tied ``ahb_hready`` high, so the capture took
+       the idle bus in reset and G1 did not show. With ``ahb_hready`` taken from
+       ``ahb_hreadyout``, ``ahb_hreadyout`` was unknown in cycle 3.
+     - medium
+     - The check runs on both buses, at RTL and on the netlists.
+     - ``make xcheck-rtl-eco xcheck-netlist-eco``
+   * - G3
+     - A transfer taken at an edge shortly after ``rst_n`` falls: ``capture_ok``
+       is already cleared from the pin while ``capture_in_reset`` still takes
+       the synchronized reset as high, so the transfer counted as cut and ended
+       OKAY after the release without effect (release 1.4 too).
+     - high
+     - ``capture_ok`` alone decides: every transfer that ``rst_n`` meets before
+       it completes gets the ERROR response. ``capture_in_reset`` is gone.
+     - bench ``reset``, ``reset_shared``; the race itself was simulated only in
+       the review, with a delay on the synchronized reset
+   * - G4
+     - A read in its last data-phase cycle when ``rst_n`` falls: the read data
+       register was cleared at once while ``ahb_hreadyout`` was not, so the read
+       ended OKAY with zero data.
+     - medium
+     - The read data register has no reset and is cleared at clock edges.
+     - bench ``reset_shared``
+   * - G5
+     - A master on its own reset that selects the port at the first edge of the
+       power-on reset, with ``error_first`` set at power-on, sees an ERROR
+       response without its first cycle.
+     - low
+     - None in the RTL: ``doc/interface.rst``, Reset, allows no transfer to the
+       port in the first three edges of ``rst_n`` low after power-on.
+     - none
+   * - G6
+     - At gate level, a master that holds a NONSEQ to the port through the reset
+       on a bus with this slave alone keeps ``ahb_hreadyout`` unknown in a
+       four-state simulation, because the capture, the response and
+       ``ahb_hready`` form a loop. Real registers settle.
+     - low
+     - None: an AHB-Lite master drives IDLE in reset, as the reset check's bench
+       does.
+     - none
+   * - G7
+     - With ``test_mode`` high, a ``rst_n`` pulse that no clock edge samples does
+       not reach the table path, so a TABLE read that it cuts is acknowledged
+       late and the next read returns the previous entry (release 1.4 too).
+     - low
+     - None in the RTL: ``doc/integration.rst``, Scan test, asks for ``rst_n``
+       low across a clock edge in scan test.
+     - none
+   * - G8
+     - The response registers take ``rst_sync_n`` and ``rst_top_n``, which fall
+       at once with ``rst_n``, as data. An assertion within a register's setup
+       window of the edge that takes a wrong-size transfer can leave
+       ``ahb_hresp`` and ``error_first`` apart, and the first ERROR cycle then
+       lasts two cycles.
+     - low
+     - None: the response stays an ERROR and ends.
+     - none

@@ -304,9 +304,13 @@ on the same reset can start a transfer in the first cycle after the release of
 ``rst_n``: the slave holds it with ``ahb_hreadyout`` low until the fabric is out
 of reset. With ``test_mode`` high every reset comes straight from ``rst_n``,
 which is then timed against ``clk`` with the budget above. The assertion of
-``rst_n`` changes ``out_valid``, ``out_soc`` and the AHB outputs between clock
-edges, so a sink or master that is not reset with the fabric must tolerate a
-cell cut short and these changes.
+``rst_n`` changes ``out_valid`` and ``out_soc`` between clock edges, so a sink
+that is not reset with the fabric must tolerate a cell cut short. The AHB
+outputs change only at clock edges.
+
+The AHB port's capture and response registers have no reset. After power-on and
+after a scan test, hold ``rst_n`` low and keep every master off the port for as
+many edges as ``doc/interface.rst``, Reset, asks.
 
 Scan test
 ---------
@@ -321,7 +325,9 @@ while ``test_mode`` is low, so it does not toggle in normal operation and needs
 no timing there. ``make scan-shift`` shifts a pattern through every chain of
 both levels' final netlists. The RTL's assertions are held off while
 ``test_mode`` is high, because scan leaves every register in any state. Assert
-``rst_n`` before you lower ``test_mode``, since the state is undefined until then.
+``rst_n`` before you lower ``test_mode``, since the state is undefined until then. With
+``test_mode`` high the table path takes ``rst_n`` only at rising edges of ``clk``,
+so a reset in scan test must span one.
 
 Estimates
 ---------

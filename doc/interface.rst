@@ -98,43 +98,56 @@ with an OKAY response.
 Reset
 ~~~~~
 
-``ahb_hreadyout`` is low from the assertion of ``rst_n`` until the port, the
-registers and the lookup have all left reset, in the same cycle, three rising
-edges after ``rst_n`` rises. This departs from AHB-Lite, in which a slave's
-HREADYOUT is high during reset. With ``test_mode`` high, ``ahb_hreadyout`` rises
-at the first rising edge after ``rst_n`` rises. Every assertion of ``rst_n`` is a
-reset, however short, even one that no rising edge of ``clk`` samples.
+``ahb_hreadyout`` is low from the first rising edge of ``clk`` after ``rst_n``
+falls until the port, the registers and the lookup have all left reset, in the
+same cycle, three rising edges after ``rst_n`` rises. The only exception is the
+ERROR response below, which the port gives in reset too. This departs from
+AHB-Lite, in which a slave's HREADYOUT is high during reset. With ``test_mode``
+high, ``ahb_hreadyout`` rises at the first rising edge after ``rst_n`` rises.
+Every assertion of ``rst_n`` is a reset, however short, even one that no rising
+edge of ``clk`` samples.
 
 The address-phase capture has no reset, so an address phase is taken at every
 rising edge at which ``ahb_hready`` is high, in reset too, whether ``ahb_hready``
 comes back from this slave or from another one on a shared bus. The port answers
-each transfer as follows:
+each transfer that a reset meets as follows:
 
 =========================================  ==============================================
 transfer                                   response and effect
 =========================================  ==============================================
+in its last data-phase cycle               completes at the next rising edge as it would
+(``ahb_hreadyout`` high) when ``rst_n``    have, with its read data
+falls
+waiting (``ahb_hreadyout`` low) when       cut: the two-cycle ERROR response follows the
+``rst_n`` falls                            next rising edge
+taken at an edge at which ``rst_n`` is     the two-cycle ERROR response after one wait
+low                                        cycle, given at once, even where ``rst_n``
+                                           rises meanwhile
 taken in reset at an edge at which         waits with ``ahb_hreadyout`` low, is carried
 ``rst_n`` is high (up to the second edge   out when the fabric leaves reset, and ends with
-after ``rst_n`` rises)                     OKAY
-taken at an edge at which ``rst_n`` is     the two-cycle ERROR response, after one wait
-low                                        cycle once the fabric is out of reset; it
-                                           changes nothing
-in its data phase when ``rst_n`` falls,    cut: it is not carried out, and ends with OKAY
-taken out of reset                         in the first cycle after the release
+after ``rst_n`` rises)                     OKAY, unless a further assertion of ``rst_n``
+                                           cuts it
 =========================================  ==============================================
 
-A transfer of the first kind that a further assertion of ``rst_n`` meets before
-it completes ends with ERROR after the next release. A register write acts at
-the rising edge that ends its first data-phase cycle out of reset, so a write
-cut before that edge is lost and one cut after it has acted. A table write cut
-by a reset is written to both table copies, with its own data, or to neither,
-and a cut read returns zero. A master that is reset with the fabric drops its
-transfer, and the port serves its first transfer after the release as usual.
+A transfer that ends with ERROR changes nothing, with one exception. The port
+hands a TABLE write to the table path at the rising edge that ends its first
+data-phase cycle out of reset, and a write handed over before ``rst_n`` fell is
+written to both table copies, with its own data, although it ends with ERROR. A
+register write acts at that same edge, so a write cut before it is lost. A
+wrong-size transfer taken in reset gets the ERROR response after one wait cycle,
+at once, and an ERROR response under way when ``rst_n`` falls ends as it would
+have. A master that is reset with the fabric drops its transfer, and the port
+serves its first transfer after the release as usual.
 
-After power-up the capture holds any value until ``ahb_hready`` is high at a
-rising edge. Where ``ahb_hready`` is low at every edge of the power-up reset, as
-on a bus with this slave alone, the first data phase after the release can end
-with ERROR.
+The port's capture and response registers have no reset. After power-on, and
+after a scan test, ``rst_n`` must be low for at least three rising edges of
+``clk``, and no master
+may make a transfer to the port in those three edges. Whatever the registers held
+is answered or dropped in that time, so ``ahb_hreadyout`` and ``ahb_hresp`` are
+low from the first rising edge after ``rst_n`` rises until the release, unless a
+transfer taken at a later edge of the reset is still being answered. In the first
+three edges the port can give an ERROR response that no master asked for, which a
+master in reset ignores.
 
 Register map
 ------------

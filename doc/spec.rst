@@ -381,7 +381,7 @@ blocks only writes not yet issued. A table write whose AHB transfer completed
 before ``rst_n`` fell is kept. A table write cut by the reset is written to both
 copies or to neither.
 
-No port completes a transfer while logic behind it is in reset. With ``test_mode``
+No port carries out a transfer while logic behind it is in reset. With ``test_mode``
 low, an ``in_soc`` on the pins counts from the cycle that ends at the fourth
 rising edge after ``rst_n`` rises; one before that locks no timer and is
 neither switched nor counted. The
