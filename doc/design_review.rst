@@ -62,13 +62,13 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
      - An AHB access in the first cycle after reset completes OKAY and its write
        is lost, and transfers while ``rst_n`` is low are accepted the same way.
      - medium
-     - ``ahb_hreadyout`` is low from reset assertion until every block behind the
-       port is released. The address-phase capture has no reset, and a flag that
-       every assertion of ``rst_n`` clears at once tells how to answer it. A
-       transfer taken in reset at an edge with ``rst_n`` high waits and is
-       carried out, one taken with ``rst_n`` low ends with ERROR after the
-       release, and one cut in its data phase is dropped and ends with OKAY
-       (see S2, F1 and F2).
+     - ``ahb_hreadyout`` is low from the first edge after reset assertion until
+       every block behind the port is released, except in the ERROR response.
+       The address-phase capture has no reset, and a flag that every assertion
+       of ``rst_n`` clears at once tells how to answer it. A transfer taken in
+       reset at an edge with ``rst_n`` high waits and is carried out; every
+       other transfer that a reset meets before it completes gets the ERROR
+       response at once (see S2, F1, F2, G1 and G3).
      - bench ``reset``, ``reset_shared``, ``reset_pulse``
    * - R5
      - L above 8 costs a cycle of latency (37 cycles), and winning it back by
@@ -308,9 +308,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        low ends with OKAY after the release and is never carried out, since the
        capture was cleared at every edge with ``rst_n`` low.
      - high
-     - The capture keeps the transfer, and the flag that ``rst_n`` clears marks
-       it as taken in reset: the port gives the two-cycle ERROR response after
-       the release and changes nothing.
+     - The flag that ``rst_n`` clears marks the transfer as taken in reset, and
+       the port gives it the two-cycle ERROR response and changes nothing; from
+       release 1.5 it does so at once, in reset (G1).
      - bench ``reset_shared``
    * - F2
      - A ``rst_n`` pulse that no rising edge samples, in the data phase of a

@@ -7,39 +7,45 @@ you receive, what the chip has to provide around the block and which figures
 rest on estimates. Ports and registers are in ``doc/interface.rst``, and the
 floorplan, power grid and clock tree in ``doc/floorplan.rst``.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 changes the RTL in three places and lays both levels out again. For
-the chip:
+Release 1.5 mends the AHB slave's answer around a reset (``doc/interface.rst``,
+Reset) as an ECO of release 1.4's routed top. For the chip:
 
-- The AHB slave answers a transfer taken while ``rst_n`` is low with the
-  two-cycle ERROR response after the release, and treats a ``rst_n`` pulse that
-  no clock edge samples as a reset (``doc/interface.rst``, Reset). A master on a
-  shared bus that is not reset with the fabric sees the difference.
-- The ports, the pins with their shapes and order, the outline and the monitor
-  site's opening in the top's LEF, and the partition's pins, are release 1.3's
-  (the LEF files compared in run record r32). Every view is new: take the
-  partition's abstract and all of the top's views of this release together.
+- After power-on, and after a scan test, hold ``rst_n`` low for at least three
+  rising edges of ``clk`` and keep every master off the port meanwhile. A
+  transfer that a reset meets now gets the ERROR response at once, in reset
+  too, so a master on a shared bus that keeps running sees the ERROR, never an
+  OKAY without effect.
+- The partition and its views are release 1.4's. The top's netlist, GDS, SPEF
+  and timing views are new (``make handoff`` writes them to
+  ``build/handoff_eco``). The ECO moved no cell and kept the ports, the pins
+  with their shapes and order, the outline, the clock tree and the monitor
+  site's opening, as the ECO's frozen check and the keep-out check show.
 - The design is not signed off: three of the project's own checks stand open in
   ``signoff/pending`` (the README lists them).
 
-==========  ===========  ===========
-chain       release 1.3  release 1.4
-==========  ===========  ===========
-0           715          716
-1           716          715
-2           716          717
-3           715          716
-4           715          716
-5           716          716
-6           716          716
-7           716          716
-==========  ===========  ===========
+The ECO adds no register: ``error_first`` takes the register that held
+``capture_in_reset``, in its place in the chain, so the chains are release
+1.4's:
+
+==========  =====================
+chain       release 1.4 and 1.5
+==========  =====================
+0           716
+1           715
+2           717
+3           716
+4           716
+5           716
+6           716
+7           716
+==========  =====================
 
 The lengths count the top's own registers on each chain, its 60 spare registers
 included; each chain also passes two partitions' chains, of 1,069 or 1,070
-registers each (34 spare registers in each partition), as in release 1.3.
+registers each (34 spare registers in each partition).
 
 Spare cells
 -----------

@@ -141,13 +141,12 @@ serves its first transfer after the release as usual.
 
 The port's capture and response registers have no reset. After power-on, and
 after a scan test, ``rst_n`` must be low for at least three rising edges of
-``clk``, and no master
-may make a transfer to the port in those three edges. Whatever the registers held
-is answered or dropped in that time, so ``ahb_hreadyout`` and ``ahb_hresp`` are
-low from the first rising edge after ``rst_n`` rises until the release, unless a
-transfer taken at a later edge of the reset is still being answered. In the first
-three edges the port can give an ERROR response that no master asked for, which a
-master in reset ignores.
+``clk``, and no master may make a transfer to the port in those three edges.
+Whatever the registers held is answered or dropped in that time, so
+``ahb_hreadyout`` and ``ahb_hresp`` are low from the first rising edge after
+``rst_n`` rises until the release, unless a transfer taken at a later edge of
+the reset is still being answered. In the first three edges the port can give
+an ERROR response that no master asked for, which a master in reset ignores.
 
 Register map
 ------------

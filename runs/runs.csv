@@ -94,3 +94,7 @@ r32,54ad155,both levels,make signoff on a clean checkout (SIGNOFF PASS: partitio
 r32-ci,54ad155,both levels,CI on a clean checkout (pass; 1408 s; beside r32),,,,,0,,
 r32-release,54ad155,both levels,signoff run --release on the r32 clone (SIGNOFF PASS: partition 30; top 31 checks),0.356,,0.028,,0,561346,24965
 r32-ci-docs,4ee5720,both levels,CI on a clean checkout after the release records (pass; 1352 s; 8 cores),,,,,0,,
+r33-eco-trials,b6e04f2 to 6c679b0 working tree,msf_top ECO,twelve ECO trials of release 1.4's routed top judged by sign-off's slack; frozen and equivalence (clock nets held; read data release from the reset tree: -0.8 ps and -8 ps; through a buffer kept),0.355,,0.028,,0,561972,25039
+r33,e276d47,both levels and the ECO'd top,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; ECO'd top 31; own checks: flat skew; partition hold area; band fast lag fail; 109 min),0.355,,0.028,,0,561972,25039
+r33-ci,4dc819a,both levels and the ECO'd top,CI on a clean checkout (pass; 3129 s; beside r33),,,,,0,,
+r33-release,e276d47,both levels and the ECO'd top,signoff run --release on the r33 clone (SIGNOFF PASS: partition 30; top 31; ECO'd top 32 checks),0.355,,0.028,,0,561972,25039

@@ -30,3 +30,19 @@ msf_top,setup_slack_ns,0.356312
 msf_top,synth_cells,12378
 msf_top,timed_endpoints,50441
 msf_top,wire_length_um,2.78604e+06
+msf_top_eco,bench_cycles,3038
+msf_top_eco,bench_egress_throughput_pct,100
+msf_top_eco,bench_first_word_latency_max,35
+msf_top_eco,cell_area_um2,561972
+msf_top_eco,core_area_um2,8.16219e+06
+msf_top_eco,die_area_um2,8.2141e+06
+msf_top_eco,excepted_endpoints,16
+msf_top_eco,exceptions,7
+msf_top_eco,hold_slack_ns,0.028073
+msf_top_eco,max_delays_ns,8
+msf_top_eco,period_ns,8
+msf_top_eco,power_mw,186.56
+msf_top_eco,setup_slack_ns,0.35508
+msf_top_eco,synth_cells,12345
+msf_top_eco,timed_endpoints,50339
+msf_top_eco,wire_length_um,2.78672e+06
