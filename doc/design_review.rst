@@ -410,8 +410,9 @@ or run that covers it. Bench runs are named by their ``+test`` argument (see
        not reach the table path, so a TABLE read that it cuts is acknowledged
        late and the next read returns the previous entry (release 1.4 too).
      - low
-     - None in the RTL: ``doc/integration.rst``, Scan test, asks for ``rst_n``
-       low across a clock edge in scan test.
+     - None in the RTL: ``doc/interface.rst``, Reset, and
+       ``doc/integration.rst``, Scan test, ask for ``rst_n`` low across a clock
+       edge in scan test.
      - none
    * - G8
      - The response registers take ``rst_sync_n`` and ``rst_top_n``, which fall

@@ -104,8 +104,9 @@ same cycle, three rising edges after ``rst_n`` rises. The only exception is the
 ERROR response below, which the port gives in reset too. This departs from
 AHB-Lite, in which a slave's HREADYOUT is high during reset. With ``test_mode``
 high, ``ahb_hreadyout`` rises at the first rising edge after ``rst_n`` rises.
-Every assertion of ``rst_n`` is a reset, however short, even one that no rising
-edge of ``clk`` samples.
+With ``test_mode`` low, every assertion of ``rst_n`` is a reset, however short,
+even one that no rising edge of ``clk`` samples. With ``test_mode`` high, a reset
+must span a rising edge of ``clk``.
 
 The address-phase capture has no reset, so an address phase is taken at every
 rising edge at which ``ahb_hready`` is high, in reset too, whether ``ahb_hready``
@@ -132,12 +133,12 @@ after ``rst_n`` rises)                     OKAY, unless a further assertion of `
 A transfer that ends with ERROR changes nothing, with one exception. The port
 hands a TABLE write to the table path at the rising edge that ends its first
 data-phase cycle out of reset, and a write handed over before ``rst_n`` fell is
-written to both table copies, with its own data, although it ends with ERROR. A
-register write acts at that same edge, so a write cut before it is lost. A
-wrong-size transfer taken in reset gets the ERROR response after one wait cycle,
-at once, and an ERROR response under way when ``rst_n`` falls ends as it would
-have. A master that is reset with the fabric drops its transfer, and the port
-serves its first transfer after the release as usual.
+written to both table copies, with its own data, or to neither, although it ends
+with ERROR. A register write acts at that same edge, so a write cut before it is
+lost. A wrong-size transfer taken in reset gets the ERROR response after one
+wait cycle, at once, and an ERROR response under way when ``rst_n`` falls ends
+as it would have. A master that is reset with the fabric drops its transfer, and
+the port serves its first transfer after the release as usual.
 
 The port's capture and response registers have no reset. After power-on, and
 after a scan test, ``rst_n`` must be low for at least three rising edges of

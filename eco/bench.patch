@@ -772,7 +772,7 @@
  
 -    // The entry holds its old value or the written one, in both copies
 +    // A TABLE write goes to the table path at the edge that ends its first data-phase cycle, and
-+    // from then on reaches both copies
++    // with no cell mark on the ingress pins as rst_n falls it then reaches both copies
      reg_read(ADDR_TABLE + 12'(4 * n), value);
 -    if (kind == 0 && value === checked(new_entry)) model_table[n] = value;
      if (value !== model_table[n])
