@@ -98,3 +98,4 @@ r33-eco-trials,b6e04f2 to 6c679b0 working tree,msf_top ECO,twelve ECO trials of 
 r33,e276d47,both levels and the ECO'd top,make signoff on a clean checkout (SIGNOFF PASS: partition 29; top 30; ECO'd top 31; own checks: flat skew; partition hold area; band fast lag fail; 109 min),0.355,,0.028,,0,561972,25039
 r33-ci,4dc819a,both levels and the ECO'd top,CI on a clean checkout (pass; 3129 s; beside r33),,,,,0,,
 r33-release,e276d47,both levels and the ECO'd top,signoff run --release on the r33 clone (SIGNOFF PASS: partition 30; top 31; ECO'd top 32 checks),0.355,,0.028,,0,561972,25039
+r34-ci,521d574,both levels and the ECO'd top,CI on a clean checkout after the documents' reset corrections (pass; 2153 s),,,,,0,,
